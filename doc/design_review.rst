@@ -1,0 +1,140 @@
+Burin-BM design review
+======================
+
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through
+it step by step: area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Rows R1 to R12 come from the first reading and S1 to S6 from a second one. Every
+failing case held for the plan as written, and the fix is the one that *Burin-BM specification* and *Burin-BM
+interface* now give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``lntx_ready`` falls while four beats are already past the bank. With one return register per port, a later
+       beat overwrote an earlier one, and out-of-order returns from two banks did the same.
+     - high
+     - Bank read queues hold requests only. Beats go to a return FIFO of ``QUEUE_DEPTH`` beats per reader under each
+       bank, whose slots are the read credits, drained in issue order.
+     - bench run stalls, RTL assertion (return FIFO overflow)
+   * - R2
+     - A 4096-byte packet dropped for quota at its end left buffers 4 to 59 reachable only through link entries, so
+       they were never freed. Nineteen such drops empty the pool and every port stalls.
+     - high
+     - Admission on the first beat. A dropped packet allocates nothing, and an admitted packet always completes.
+     - bench run quota (all 1024 buffers free at the end)
+   * - R3
+     - With 1-beat packets each ring-state table needed two reads a cycle, holding a port to 0.5 beats a cycle.
+       Back-to-back updates of one ring lost a count, and buffers of 1-beat packets were never freed.
+     - high
+     - Buffers in use and packets queued move to registers with separate increment and decrement. Each table is
+       read and written only by its write engine, with forwarding. A buffer is freed after its last valid beat.
+     - bench runs short and ahb (these check the counters in place of a counter model)
+   * - R4
+     - The stage table put the macro's address sample and data capture in one stage, which hid a cycle and left no
+       room for spine stages.
+     - medium
+     - The table gives register edges. A read is at its port 7 cycles after issue, and up to two spine stages may be
+       added within the 9 allowed.
+     - RTL assertion (read latency at most 9 cycles)
+   * - R5
+     - A forwarded read returns, its buffer is freed and handed to the other writer, and the new write is granted
+       ahead of the old write still waiting in the other write queue.
+     - high
+     - Free hold. A freed index enters the free FIFO only when no write-queue entry has its row.
+     - ``model/murphi/bank_pipeline.m``, bench run freehold
+   * - R6
+     - After ``hresetn`` alone the core side saw a request toggle and repeated the last access. After ``rst_n`` alone
+       an access in flight ended OKAY without being done.
+     - high
+     - Each reset is also synchronized into the other domain and clears that side of the handshake. An access in
+       flight when the core enters reset ends with ERROR. The minimum reset length covers a handshake round trip.
+     - bench runs reset_ahb, reset_min and reset_core, in place of the handshake model that the review asked for
+   * - R7
+     - The ring-state tables were never reset. At power-up the quota check read X, and after a core reset in
+       mid-traffic the old counts stayed.
+     - high
+     - After a core reset the top writes both tables (quota 1024, counts zero) while the banks refill their free
+       FIFOs, before any port is ready. Software reloads the quotas.
+     - four-state reset simulation, bench run reset_core
+   * - R8
+     - ``dmaw_ready``, registered before the reset edge, still took a beat while the logic behind it was in reset.
+       Control flops behind a closed clock gate kept X or a scan pattern.
+     - medium
+     - Every stream ``ready`` and ``valid`` output is forced low as soon as its reset is asserted. The clock-gate
+       wrapper opens during reset.
+     - bench runs reset_core and reset_min, four-state reset simulation
+   * - R9
+     - About 24,000 cells need about 4,000 um2, so a 64 by 184 um bank was near 72%, and its 12 um band could not
+       hold the queues.
+     - high
+     - Utilization is counted as the tools count it. The bank grows to about 80 by 207 um with the queue data in the
+       column, and is sized again from the first synthesis.
+     - utilization script on the first floorplan
+   * - R10
+     - About 1,300 nets leave the band for the column, against about 1,475 tracks in a 30 um column half blocked by
+       the register files.
+     - high
+     - Column of about 46 um, register files under the stacks, M5 over the macros between straps, about 2,400
+       tracks.
+     - bank global route (not run yet)
+   * - R11
+     - The 33.6 um register files do not fit a 30 um spine and block M1 to M4 where the bus runs. M6 alone carries
+       about 400 of the 1,300 bits.
+     - high
+     - The ring-state tables and descriptor queues move into the edge columns. The spine holds no macro, and the
+       bus uses M2, M4 and M6.
+     - top global route (not run yet)
+   * - R12
+     - Pin and bus counts were low by about 20%, 1,100 instead of about 1,300.
+     - medium
+     - Both are planned at about 1,300. The bank's port list has 1,209 pins, 62% of the sites on its 80 um edge at
+       every other M3 and M5 track.
+     - bank and top global routes (not run yet)
+   * - S1
+     - Frees had no flow control. Under saturating reads the free hold could overflow a free queue and lose
+       indices.
+     - high
+     - Free credits per reader and bank (``FREE_CREDITS`` = 2), returned when the index enters the free FIFO. A
+       reader without a credit stops draining that bank's return FIFO.
+     - bench run freehold, ``model/murphi/bank_pipeline.m``
+   * - S2
+     - The top's IR analysis left out the current of the four banks (80 mW of bank macros plus their cells), so both
+       levels could pass while their sum exceeds 3%.
+     - high
+     - The top's analysis loads each bank with the power of that bank's own run.
+     - top IR check in the sign-off run (not run yet)
+   * - S3
+     - Forwarding only the last ring-table update lost a quota write and packet counts for an A, B, A sequence of
+       rings, and the buffer was allocated before the quota was known.
+     - high
+     - Every table update in flight is forwarded, matched by ring, and the buffer is allocated after admission.
+     - bench run ahb (quota write to ring A, packet on B, packet on A)
+   * - S4
+     - An AHB access in the first cycle after ``hresetn`` rises was lost but answered OKAY. Forcing every ready low in
+       reset broke the AHB-Lite rule that HREADYOUT is high in reset.
+     - high
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low. The address-phase capture registers are outside the
+       synchronized reset, and the access is served with wait states.
+     - bench run reset_ahb
+   * - S5
+     - After a core reset in mid-packet, the tail of the packet could be stored as a whole packet.
+     - high
+     - Between packets, and so after a core reset, a write engine discards beats until one has ``sop``, allocating
+       nothing and counting no drop.
+     - bench run reset_core
+   * - S6
+     - A quota written during the initialization after a core reset could be overwritten by it.
+     - medium
+     - An access during initialization waits until both tables and all banks are initialized.
+     - bench run reset_core (quota write to ring 31 in the first possible cycle)
+
+None of these checks has been run yet. The bench runs, the RTL assertions, the two Murphi models, the four-state reset
+simulation, the utilization script, both global routes and the sign-off IR check are still to come, and each row stays
+open until its check passes.

@@ -1,0 +1,128 @@
+// AHB-Lite slave, core side: register decode and accesses through the write engines.
+module bm_ahb_core
+  import bm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,         // core reset and AHB reset, both synchronized into clk
+  input  logic        core_ready,
+
+  // HANDSHAKE
+  input  logic        request_toggle,
+  input  logic [9:0]  request_address,
+  input  logic        request_write,
+  input  logic [31:0] request_wdata,
+  output logic        acknowledge_toggle,
+  output logic [31:0] response_data,
+
+  // RING STATE ACCESS, TX (0) AND RX (1)
+  output logic [1:0]       access_valid,
+  output logic             access_write,
+  output logic [4:0]       access_ring,
+  output logic [10:0]      access_quota,
+  input  logic [1:0]       access_accept,
+  input  logic [1:0]       access_done,
+  input  logic [1:0][45:0] access_word,
+
+  // STATUS
+  output logic [4:0]       status_ring,
+  input  logic [1:0][10:0] status_in_use,
+  input  logic [1:0][7:0]  status_queued,
+  input  logic [3:0][8:0]  free_count,
+  input  logic [1:0][7:0]  queue_level
+);
+
+  // Regions of 32 words: TX and RX quotas, admitted and dropped counts, usage, then status.
+  localparam logic [4:0] REGION_LAST_ENGINE = 5'd5;
+  localparam logic [4:0] REGION_TX_USAGE = 5'd6;
+  localparam logic [4:0] REGION_RX_USAGE = 5'd7;
+  localparam logic [4:0] REGION_STATUS = 5'd8;
+
+  logic        request_sync;
+  logic        request_new;
+  logic [4:0]  region;
+  logic        direction;
+  logic        through_engine;
+  logic        engine_busy;
+  logic [1:0]  field;
+  logic [31:0] direct_data;
+  ring_state_t returned;
+
+  bm_sync u_request_sync (
+    .clk     (clk),
+    .data_in (request_toggle),
+    .data_out(request_sync)
+  );
+
+  // Quotas are 11 bits wide.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_wdata;
+  assign unused_wdata = ^request_wdata[31:11];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // DECODE
+  assign region = request_address[9:5];
+  assign status_ring = request_address[4:0];
+  assign direction = region[0];
+  assign field = region[2:1];
+
+  // Quotas are read and written through the engine; admitted and dropped counts are only read.
+  assign through_engine = (region <= REGION_LAST_ENGINE) & (!request_write | (region <= 5'd1));
+  assign request_new = (request_sync != acknowledge_toggle) & core_ready & !engine_busy;
+
+  always_comb begin
+    direct_data = '0;
+    if ((region == REGION_TX_USAGE) || (region == REGION_RX_USAGE)) begin
+      direct_data[10:0] = status_in_use[direction];
+      direct_data[23:16] = status_queued[direction];
+    end else if ((region == REGION_STATUS) && (request_address[4:2] == 3'd0)) begin
+      direct_data[8:0] = free_count[request_address[1:0]];
+    end else if ((region == REGION_STATUS) && (request_address[4:0] == 5'd4)) begin
+      direct_data[7:0] = queue_level[0];
+      direct_data[23:16] = queue_level[1];
+    end
+  end
+
+  // SERVE
+  assign returned = ring_state_t'(access_word[direction]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      acknowledge_toggle <= 1'b0;
+      access_valid <= '0;
+      engine_busy <= 1'b0;
+    end else begin
+      access_valid <= access_valid & ~access_accept;
+      if (request_new) begin
+        if (through_engine) begin
+          access_valid[direction] <= 1'b1;
+          engine_busy <= 1'b1;
+        end else begin
+          response_data <= request_write ? 32'd0 : direct_data;
+          acknowledge_toggle <= request_sync;
+        end
+      end
+      if (engine_busy && access_done[direction]) begin
+        engine_busy <= 1'b0;
+        acknowledge_toggle <= request_sync;
+        response_data <= '0;
+        if (!request_write) begin
+          case (field)
+            2'd0: response_data[10:0] <= returned.quota;
+            2'd1: response_data[18:0] <= returned.admitted;
+            default: response_data[15:0] <= returned.dropped;
+          endcase
+        end
+      end
+    end
+    access_write <= request_write;
+    access_ring <= request_address[4:0];
+    access_quota <= request_wdata[10:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(access_valid[0] && access_valid[1])) else $error("two ring state accesses at once");
+    end
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Buffers in use and packets queued for each ring of one direction.
+module bm_ring_usage
+  import bm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // WRITER
+  input  logic        in_use_increment,
+  input  logic        queued_increment,
+  input  logic [4:0]  increment_ring,     // also the ring under admission
+  output logic [10:0] admission_in_use,
+
+  // READER
+  input  logic        in_use_decrement,
+  input  logic [4:0]  in_use_decrement_ring,
+  input  logic        queued_decrement,
+  input  logic [4:0]  queued_decrement_ring,
+
+  // REGISTER READ
+  input  logic [4:0]  status_ring,
+  output logic [10:0] status_in_use,
+  output logic [7:0]  status_queued
+);
+
+  wire  [10:0]            in_use [RINGS];
+  wire  [7:0]             queued [RINGS];
+  logic [10:0]            in_use_up;
+  logic [10:0]            in_use_down;
+  logic [7:0]             queued_up;
+  logic [7:0]             queued_down;
+  logic [RINGS-1:0]       in_use_gated_clk;
+  logic [RINGS-1:0]       queued_gated_clk;
+
+  // One ring goes up and one goes down in a cycle. A ring hit by both keeps its count.
+  assign admission_in_use = in_use[increment_ring];
+  assign in_use_up = admission_in_use + 11'd1;
+  assign in_use_down = in_use[in_use_decrement_ring] - 11'd1;
+  assign queued_up = queued[increment_ring] + 8'd1;
+  assign queued_down = queued[queued_decrement_ring] - 8'd1;
+
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    logic in_use_hit_up;
+    logic in_use_hit_down;
+    logic queued_hit_up;
+    logic queued_hit_down;
+    logic [10:0] in_use_count;
+    logic [7:0]  queued_count;
+
+    assign in_use_hit_up = in_use_increment & (increment_ring == 5'(r));
+    assign in_use_hit_down = in_use_decrement & (in_use_decrement_ring == 5'(r));
+    assign queued_hit_up = queued_increment & (increment_ring == 5'(r));
+    assign queued_hit_down = queued_decrement & (queued_decrement_ring == 5'(r));
+
+    // The gates open in reset so that the counts see their synchronous reset.
+    bm_clock_gate u_in_use_gate (
+      .clk        (clk),
+      .enable     ((in_use_hit_up ^ in_use_hit_down) | !reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (in_use_gated_clk[r])
+    );
+
+    bm_clock_gate u_queued_gate (
+      .clk        (clk),
+      .enable     ((queued_hit_up ^ queued_hit_down) | !reset_n),
+      .test_enable(scan_en),
+      .gated_clk  (queued_gated_clk[r])
+    );
+
+    always_ff @(posedge in_use_gated_clk[r]) begin
+      if (!reset_n)
+        in_use_count <= '0;
+      else
+        in_use_count <= in_use_hit_up ? in_use_up : in_use_down;
+    end
+
+    always_ff @(posedge queued_gated_clk[r]) begin
+      if (!reset_n)
+        queued_count <= '0;
+      else
+        queued_count <= queued_hit_up ? queued_up : queued_down;
+    end
+
+    assign in_use[r] = in_use_count;
+    assign queued[r] = queued_count;
+  end
+
+  assign status_in_use = in_use[status_ring];
+  assign status_queued = queued[status_ring];
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(in_use_decrement && (in_use[in_use_decrement_ring] == 11'd0)
+                && !(in_use_increment && (increment_ring == in_use_decrement_ring))))
+        else $error("buffers in use below zero");
+      assert (!(queued_decrement && (queued[queued_decrement_ring] == 8'd0)
+                && !(queued_increment && (increment_ring == queued_decrement_ring))))
+        else $error("packets queued below zero");
+    end
+  end
+
+endmodule
