@@ -1,0 +1,40 @@
+# Burin-BM build: RTL checks, models, bench, flow per level and sign-off.
+
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all rtl model estimate bench synth floorplan place views ci ci-function ci-early ci-flow signoff clean
+.DELETE_ON_ERROR:
+
+all: bench place
+
+# RTL
+RTL_TOP := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+rtl:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Irtl $(RTL_TOP) rtl/macros/*.v --top-module burin_bm
+
+include model/murphi/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# LEVELS
+synth: synth-bm_bank synth-burin_bm
+floorplan: floorplan-bm_bank floorplan-burin_bm
+place: place-bm_bank place-burin_bm
+
+# CONTINUOUS INTEGRATION
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-flow: place-bm_bank check-floorplan
+
+ci-early: place-bm_bank synth-burin_bm
+	$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) --early build/bm_bank/3_place.odb --out build/signoff/ci-early-bm_bank
+	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --early build/burin_bm/synth.v --out build/signoff/ci-early-burin_bm
+
+clean:
+	rm -rf build/*
