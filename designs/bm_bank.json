@@ -58,7 +58,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=quota +seed=3",
+      "+test=raw +seed=4",
+      "+test=short +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_ahb +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=ahb +seed=9",
+      "+test=freehold +seed=10"
     ]
   },
   "spec": "doc/partition.rst",

@@ -168,6 +168,14 @@ module bm_write_engine
   assign head_take = head_valid & initialized & !access_insert & (!reserving | resources_ready);
   assign reserve = head_take & reserving;
 
+  // Only the first beat carries the ring, so later beats take it from here.
+  logic [4:0] packet_ring;
+
+  always_ff @(posedge clk) begin
+    if (head_take && starting)
+      packet_ring <= head_ring;
+  end
+
   // FRAMING
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -233,7 +241,7 @@ module bm_write_engine
     a_eop <= head_eop;
     a_bytes <= head_bytes;
     a_index <= beat_index;
-    a_ring <= access_insert ? access_ring : head_ring;
+    a_ring <= access_insert ? access_ring : (starting ? head_ring : packet_ring);
     a_buffer_start <= buffer_start;
     a_bank <= reserve_bank;
     a_data <= head_data;
