@@ -244,6 +244,11 @@ module bm_read_engine
   logic [1:0]                    drain_bank;
   logic [7:0]                    drain_index;
 
+  // QUEUE_DEPTH need not be a power of two, so the pointers wrap by hand.
+  function automatic logic [SEQUENCE_BITS-1:0] sequence_next(input logic [SEQUENCE_BITS-1:0] pointer);
+    return (pointer == SEQUENCE_BITS'(SEQUENCE_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   assign issued.bank = issue_bank;
   assign issued.sop = issue_beat == 7'd0;
   assign issued.eop = issue_last;
@@ -292,9 +297,9 @@ module bm_read_engine
       free_valid <= 1'b0;
     end else begin
       if (issue)
-        sequence_write <= sequence_write + 1'b1;
+        sequence_write <= sequence_next(sequence_write);
       if (drain)
-        sequence_read <= sequence_read + 1'b1;
+        sequence_read <= sequence_next(sequence_read);
       sequence_count <= sequence_count + (SEQUENCE_BITS+1)'(issue) - (SEQUENCE_BITS+1)'(drain);
       for (int b = 0; b < 4; b++) begin
         read_credit[b] <= read_credit[b]
