@@ -77,7 +77,9 @@
       "+test=reset_ahb +seed=7",
       "+test=reset_min +seed=8",
       "+test=ahb +seed=9",
-      "+test=freehold +seed=10"
+      "+test=freehold +seed=10",
+      "+test=exhaust +seed=11",
+      "+test=models +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

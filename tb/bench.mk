@@ -5,7 +5,8 @@ BENCH_BIN := $(BENCH_DIR)/obj/burin_bm_tb
 BENCH_PERIOD := +period_ns=0.943
 
 # Runs as test:seed, one a plusargs entry of the design description.
-BENCH_RUNS := workload:1 stalls:2 quota:3 raw:4 short:5 reset_core:6 reset_ahb:7 reset_min:8 ahb:9 freehold:10
+BENCH_RUNS := workload:1 stalls:2 quota:3 raw:4 short:5 reset_core:6 reset_ahb:7 reset_min:8 ahb:9 freehold:10 exhaust:11 \
+  models:12
 
 .PHONY: bench bench-build estimate
 

@@ -1492,6 +1492,115 @@ module burin_bm_tb;
     check_registers();
   endtask
 
+  // Both outputs stalled until the buffer pool runs out, then released slowly with short packets behind. Buffers
+  // freed near exhaustion go straight back to the waiting writers, so a long packet can take two buffers of one bank
+  // in a row and its link reads queue up behind the other reader's.
+  task automatic test_exhaust();
+    watchdog_cycles = 60000;
+    start_up();
+
+    // fill the pool with packets on every ring
+    set_sinks(0);
+    for (int p = 0; p < directions; p++) for (int i = 0; i < 100; i++) queue_packet(p, (i + 22 - 5 * p) % 32, 16, 0);
+    settle();
+    if (in_ready != 2'b00) fail($sformatf("input ready %b with the buffer pool exhausted", in_ready));
+    check_registers();
+
+    // slow release, then full rate
+    for (int p = 0; p < directions; p++) for (int i = 0; i < 1500; i++) queue_packet(p, i % 32, 1, 1);
+    set_sinks(2, 10);
+    wait_cycles(3000);
+    set_sinks(1);
+    drain();
+    check_registers();
+
+    // Packets queued on every ring, one to three each, read back while the read engines take a few at a time.
+    set_sinks(0);
+    for (int p = 0; p < directions; p++) for (int i = 0; i < 4; i++) queue_packet(p, 31 - i, 2, 0);
+    settle();
+    for (int k = 0; k < 3; k++) for (int r = 0; r < rings; r++) for (int p = 0; p < directions; p++)
+      if (k <= (r + p) % 3) queue_packet(p, r, 1, 0);
+    settle();
+    check_registers();
+    for (int step = 0; step < 2; step++) begin
+      set_sinks(1);
+      wait_cycles(5 + 7 * step);
+      set_sinks(0);
+      settle();
+      check_registers();
+    end
+    set_sinks(1);
+    drain();
+    check_registers();
+  endtask
+
+  // Port traffic of the protocol models' counterexamples.
+  int queued_packets [2] = '{0, 0};
+
+  function automatic void queue_counted(int p, int ring, int beats, int last_bytes);
+    queue_packet(p, ring, beats, last_bytes);
+    queued_packets[p]++;
+  endfunction
+
+  task automatic wait_packet_out(int d, int count);
+    longint start;
+    start = cycle;
+    while (packets_out[d] < count) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("packet %0d never leaves %s", count, d ? "dmar" : "lntx"));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_models();
+    watchdog_cycles = 60000;
+    start_up();
+    set_sinks(1);
+
+    // lost free without free credits
+    for (int i = 0; i < 1200; i++) for (int p = 0; p < directions; p++) queue_counted(p, i % 32, 1, i % 32);
+    wait_cycles(600);
+    for (int i = 0; i < 300; i++) for (int p = 0; p < directions; p++) queue_counted(p, (i + 5) % 32, 1, 3);
+    drain();
+    check_registers();
+
+    // stale write after reuse, a one-beat packet written just after another has left the other direction
+    for (int round = 0; round < 2; round++) begin
+      int a_port;
+      a_port = round == 0 ? 1 : 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        for (int p = 0; p < directions; p++) for (int i = 0; i < 3; i++) queue_counted(p, 3, $urandom_range(4, 1), 0);
+        queue_counted(a_port, 9, 1, 5);
+        wait_packet_out(a_port, queued_packets[a_port]);
+        wait_cycles(trial % 4);
+        queue_counted(1 - a_port, 10, 1, 6);
+      end
+      drain();
+    end
+    check_registers();
+
+    // free before the link read, long packets with output bursts against one-beat packets at full rate
+    for (int round = 0; round < 2; round++) begin
+      int long_port;
+      long_port = round;
+      for (int i = 0; i < 120; i++) begin
+        queue_counted(long_port, i % 32, $urandom_range(16, 9), $urandom_range(31));
+        for (int k = 0; k < 12; k++) queue_counted(1 - long_port, (i + k) % 32, 1, k);
+      end
+      while (source_size(long_port) > 200) begin
+        sink_mode[long_port] = 0;
+        wait_cycles($urandom_range(24, 4));
+        sink_mode[long_port] = 1;
+        wait_cycles($urandom_range(40, 8));
+      end
+      sink_mode[long_port] = 1;
+      drain();
+    end
+    check_registers();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1511,6 +1620,8 @@ module burin_bm_tb;
       "reset_min": test_reset_min();
       "ahb": test_ahb();
       "freehold": test_freehold();
+      "exhaust": test_exhaust();
+      "models": test_models();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
