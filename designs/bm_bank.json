@@ -33,43 +33,16 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "burin_bm_tb",
+    "top": "bm_bank_tb",
     "files": [
-      "rtl/bm_ahb_core.sv",
-      "rtl/bm_ahb_slave.sv",
-      "rtl/bm_allocator.sv",
-      "rtl/bm_descriptor_queue.sv",
-      "rtl/bm_input_stage.sv",
-      "rtl/bm_output_stage.sv",
-      "rtl/bm_read_engine.sv",
-      "rtl/bm_regfile_32x46.sv",
-      "rtl/bm_reset_sync.sv",
-      "rtl/bm_return_fifo.sv",
-      "rtl/bm_ring_usage.sv",
-      "rtl/bm_spine_slice.sv",
-      "rtl/bm_sync.sv",
-      "rtl/bm_write_engine.sv",
-      "rtl/burin_bm.sv",
-      "tb/burin_bm_tb.sv"
+      "tb/bm_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=stalls +seed=2",
-      "+test=quota +seed=3",
-      "+test=raw +seed=4",
-      "+test=short +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_ahb +seed=7",
-      "+test=reset_min +seed=8",
-      "+test=ahb +seed=9",
-      "+test=freehold +seed=10",
-      "+test=exhaust +seed=11",
-      "+test=models +seed=12"
+      "+test=unit"
     ]
   },
   "spec": "doc/partition.rst",

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 // Unit test of one bank against a reference model of its pins.
-module bm_bank_unit_tb;
+module bm_bank_tb;
   import bm_pkg::*;
 
   localparam real PERIOD = 0.943;
