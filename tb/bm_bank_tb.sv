@@ -117,6 +117,10 @@ module bm_bank_tb;
   logic [20:0]  link_expect [2][$];
   int           link_out [2];
   logic [8:0]   free_order [$];
+  longint       free_due [$];                 // credit cycle of a lone free with no write to hold it
+  bit           free_held [$];                // a write to the row was queued at the request
+  longint       write_release [256];          // last write credit of each row, either half
+  longint       last_free_credit;
   int           frees_out [2];
   int           freeing [256];
   logic [7:0]   alloc_expect [$];
@@ -162,6 +166,9 @@ module bm_bank_tb;
       freeing[i] = 0;
     end
     free_order.delete();
+    free_due.delete();
+    free_held.delete();
+    last_free_credit = 0;
     alloc_expect.delete();
     owned.delete();
     credits_owed = 0;
@@ -190,14 +197,29 @@ module bm_bank_tb;
       for (int r = 0; r < 2; r++) begin
         if (free_credit[r]) begin
           logic [8:0] head;
+          longint due;
+          bit held;
           if (free_order.size() == 0) begin
             fail("free credit with no free outstanding");
           end else begin
             head = free_order.pop_front();
+            due = free_due.pop_front();
+            held = free_held.pop_front();
             if (head[8] != r[0])
               fail($sformatf("free credit on reader %0d, expected reader %0d", r, head[8]));
             if (pending_write[0][head[7:0]] != 0 || pending_write[1][head[7:0]] != 0)
               fail($sformatf("index %0d entered the free FIFO with a write still queued", head[7:0]));
+
+            // Frees enter one a cycle and in order, two cycles after the request or one after the last write
+            // credit of the row.
+            if (last_free_credit + 1 > due)
+              due = last_free_credit + 1;
+            if (held && write_release[head[7:0]] + 1 > due)
+              due = write_release[head[7:0]] + 1;
+            if (cycle != due)
+              fail($sformatf("free of index %0d entered the free FIFO at cycle %0d, expected %0d", head[7:0], cycle,
+                             due));
+            last_free_credit = cycle;
             alloc_expect.push_back(head[7:0]);
             freeing[head[7:0]]--;
             frees_out[r]--;
@@ -215,6 +237,7 @@ module bm_bank_tb;
           end else begin
             access = write_order[w].pop_front();
             pending_write[access[8]][access[7:0]]--;
+            write_release[access[7:0]] = cycle;
             write_credits[w]++;
             write_grant_cycle[w].push_back(cycle);
           end
@@ -305,6 +328,8 @@ module bm_bank_tb;
       for (int r = 0; r < 2; r++) begin
         if (free_valid[r]) begin
           free_order.push_back({r[0], free_index[r]});
+          free_due.push_back(cycle + 2);
+          free_held.push_back(pending_write[0][free_index[r]] != 0 || pending_write[1][free_index[r]] != 0);
           freeing[free_index[r]]++;
           frees_out[r]++;
         end
@@ -453,6 +478,87 @@ module bm_bank_tb;
       fail("bank did not drain");
   endtask
 
+  task automatic free_buffer(int r, int index);
+    for (int k = 0; k < owned.size(); k++) begin
+      if (owned[k] == 8'(index)) begin
+        owned.delete(k);
+        break;
+      end
+    end
+    free_valid[r] = 1'b1;
+    free_index[r] = 8'(index);
+  endtask
+
+  // Both readers keep one half busy, so the writes of both writers wait and must then be granted in turn.
+  task automatic contend(int half);
+    int done [2];
+    int last_reader;
+    int turn;
+    longint last_grant;
+
+    write_beat(0, half, 101, {8{32'h0f0f_3c3c ^ 32'(half)}});
+    write_beat(1, half, 102, {8{32'h3c3c_0f0f ^ 32'(half)}});
+    next_cycle();
+    wait_idle(50);
+    write_grant_cycle[0].delete();
+    write_grant_cycle[1].delete();
+    done = reads_done;
+    last_reader = -1;
+    for (int i = 0; i < 24; i++) begin
+      if (reads_out[0] < QUEUE_DEPTH)
+        read_beat(0, half, 101);
+      if (reads_out[1] < QUEUE_DEPTH)
+        read_beat(1, half, 102);
+      if (i >= 6 && i < 10) begin
+        write_beat(0, half, 110 + i, {8{32'(i)}});
+        write_beat(1, half, 120 + i, {8{32'(i + 100)}});
+      end
+      if (i == 12)
+        free_buffer(half, 140 + half);
+      next_cycle();
+
+      // read returns alternate while both queues are backlogged
+      if (reads_done[0] != done[0] && reads_done[1] != done[1])
+        fail($sformatf("both readers granted half %0d in one cycle", half));
+      for (int r = 0; r < 2; r++) begin
+        if (reads_done[r] != done[r]) begin
+          if (r == last_reader)
+            fail($sformatf("reader %0d granted half %0d twice in a row under contention", r, half));
+          last_reader = r;
+        end
+      end
+      done = reads_done;
+    end
+    if (frees_out[half] != 0)
+      fail($sformatf("free of index %0d held by writes to other rows", 140 + half));
+    if (write_grant_cycle[0].size() + write_grant_cycle[1].size() != 0)
+      fail($sformatf("write granted on half %0d while reads keep it busy", half));
+    wait_idle(50);
+
+    // one write a cycle, alternating between the writers
+    if (write_grant_cycle[0].size() != 4 || write_grant_cycle[1].size() != 4) begin
+      fail($sformatf("half %0d granted %0d and %0d writes", half, write_grant_cycle[0].size(),
+                     write_grant_cycle[1].size()));
+    end else begin
+      turn = write_grant_cycle[0][0] < write_grant_cycle[1][0] ? 0 : 1;
+      last_grant = write_grant_cycle[turn][0] - 1;
+      for (int k = 0; k < 8; k++) begin
+        if (write_grant_cycle[turn][k / 2] != last_grant + 1)
+          fail($sformatf("write %0d of writer %0d on half %0d granted at cycle %0d, expected %0d", k / 2, turn, half,
+                         write_grant_cycle[turn][k / 2], last_grant + 1));
+        last_grant = write_grant_cycle[turn][k / 2];
+        turn = 1 - turn;
+      end
+    end
+
+    for (int i = 6; i < 10; i++) begin
+      read_beat(0, half, 110 + i);
+      read_beat(1, half, 120 + i);
+      next_cycle();
+    end
+    wait_idle(50);
+  endtask
+
   task automatic wait_ready();
     while (!ready_seen)
       next_cycle();
@@ -518,16 +624,8 @@ module bm_bank_tb;
         read_beat(1, 1, 100);
       if (i == 6)
         write_beat(0, 1, 50, ~second);
-      if (i == 8) begin
-        for (int k = 0; k < owned.size(); k++) begin
-          if (owned[k] == 8'd50) begin
-            owned.delete(k);
-            break;
-          end
-        end
-        free_valid[0] = 1'b1;
-        free_index[0] = 8'd50;
-      end
+      if (i == 8)
+        free_buffer(0, 50);
       if (i > 10 && frees_out[0] == 1 && pending_write[1][50] == 1)
         stalled++;
       next_cycle();
@@ -543,31 +641,27 @@ module bm_bank_tb;
     next_cycle();
     wait_idle(50);
 
-    // writes of both writers held by reads on half 0, then granted alternately
-    write_beat(0, 0, 101, {8{32'h0f0f_3c3c}});
-    next_cycle();
-    wait_idle(50);
-    write_grant_cycle[0].delete();
-    write_grant_cycle[1].delete();
-    for (int i = 0; i < 24; i++) begin
-      if (reads_out[0] < QUEUE_DEPTH)
-        read_beat(0, 0, 101);
-      if (reads_out[1] < QUEUE_DEPTH)
-        read_beat(1, 0, 101);
-      if (i >= 6 && i < 10) begin
-        write_beat(0, 0, 110 + i, {8{32'(i)}});
-        write_beat(1, 0, 120 + i, {8{32'(i + 100)}});
+    // both halves under reads of both readers, with writes and a free waiting
+    contend(0);
+    contend(1);
+
+    // link writes of both writers in one cycle, to the two entries of one word, read back once drained
+    for (int k = 0; k < 5; k++) begin
+      if (k < 4) begin
+        for (int w = 0; w < 2; w++) begin
+          link_wr_valid[w] = 1'b1;
+          link_wr_index[w] = 8'(208 + 2 * k + w);
+          link_wr_next[w] = 10'(16 * k + 5 * w + 300);
+        end
+      end
+      if (k > 0) begin
+        for (int r = 0; r < 2; r++) begin
+          link_rd_valid[r] = 1'b1;
+          link_rd_index[r] = 8'(208 + 2 * (k - 1) + r);
+          link_rd_tag[r] = 3'(k + r);
+        end
       end
       next_cycle();
-    end
-    if (write_grant_cycle[0].size() + write_grant_cycle[1].size() != 0)
-      fail("write granted on a half that reads keep busy");
-    wait_idle(50);
-    if (write_grant_cycle[0].size() != 4 || write_grant_cycle[1].size() != 4
-        || write_grant_cycle[1][0] > write_grant_cycle[0][1] || write_grant_cycle[0][0] > write_grant_cycle[1][1])
-      fail("writes of the two writers were not granted alternately");
-    for (int i = 6; i < 10; i++) begin
-      read_beat(i % 2, 0, 110 + i);
       next_cycle();
     end
     wait_idle(50);
