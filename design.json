@@ -96,7 +96,7 @@
     "config": "flow/burin_bm.cfg.tcl",
     "sdc": [
       "constraints/burin_bm.func.sdc",
-      "constraints/burin_bm.shift.sdc"
+      "constraints/burin_bm.sdc"
     ]
   },
   "goal": {

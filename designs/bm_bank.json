@@ -57,7 +57,7 @@
     "config": "flow/bm_bank.cfg.tcl",
     "sdc": [
       "constraints/bm_bank.func.sdc",
-      "constraints/bm_bank.shift.sdc"
+      "constraints/bm_bank.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,55 @@
+set bank_master [[ord::get_db] findMaster bm_bank]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+# BANKS
+# Four banks stand in a row at R0 on the spine, with plain channels between them.
+for {set i 0} {$i < 4} {incr i} {
+    set bank [find_instance bm_bank *u_bank$i]
+    set x [expr {$llx + $column_width + $i * ($bank_width + $bank_channel)}]
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$lly + $spine_height}]] -orientation R0
+}
+
+# COLUMN MACROS
+# The west column holds the DMA-to-link descriptor queue and ring-state table, the east column the link-to-DMA
+# ones. They stand against the banks with their pins towards the port stages at the edge, so that the edge
+# pins keep M4 free.
+set middle [expr {$lly + $spine_height + $bank_height / 2}]
+foreach {direction side} {tx west rx east} {
+    set queue [find_instance fakeregfile_128x64 *desc_queue_$direction*]
+    set table [find_instance fakeregfile_32x46 *ring_table_$direction*]
+    if {$side eq "west"} {
+        set queue_x [expr {$llx + $column_width - $macro_halo - 8.36}]
+        set table_x [expr {$llx + $column_width - $macro_halo - 6.08}]
+        set orientation R0
+    } else {
+        set queue_x [expr {$urx - $column_width + $macro_halo}]
+        set table_x $queue_x
+        set orientation MY
+    }
+    place_macro -macro_name [$queue getName] -location [list $queue_x [expr {$middle - 33.6}]] -orientation $orientation
+    place_macro -macro_name [$table getName] -location [list $table_x [expr {$middle + 0.1}]] -orientation $orientation
+}
+
+# KEEP-OUTS
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    keep_out "[$inst getName] halo" \
+        [expr {max($llx, [ord::dbu_to_microns [$box xMin]] - $macro_halo)}] \
+        [expr {max($lly, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}] \
+        [expr {min($urx, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}] \
+        [expr {min($ury, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
+}
+for {set i 0} {$i < 3} {incr i} {
+    set x [expr {$llx + $column_width + $i * ($bank_width + $bank_channel) + $bank_width}]
+    keep_out "channel $i" $x [expr {$lly + $spine_height}] [expr {$x + $bank_channel}] $ury
+}
+
+# PINS
+# DMA pins on the west edge, link pins on the east edge, AHB, scan, clocks and resets on the south edge.
+place_edge_pins [pin_groups {dmaw_* dmar_*}] left {M4 M6} $lly $ury
+place_edge_pins [pin_groups {lnrx_* lntx_*}] right {M4 M6} $lly $ury
+set south [pin_groups {clk rst_n scan_* ahb_* hclk hresetn}]
+set spine_middle [expr {($llx + $urx) / 2}]
+place_edge_pins $south bottom {M5 M7} [expr {$spine_middle - 40}] [expr {$spine_middle + 40}]

@@ -1,0 +1,126 @@
+# FLOW PER LEVEL
+# Each stage reruns when the hash of its inputs changes, whatever their dates.
+
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export FLOW_HOME THREADS
+
+LEVELS := bm_bank burin_bm
+RTL_PACKAGE := rtl/bm_pkg.sv
+RTL_bm_bank ?= $(RTL_PACKAGE) $(sort $(wildcard rtl/bm_bank*.sv)) rtl/bm_clock_gate.sv rtl/bm_sram_256x128.sv \
+	rtl/bm_regfile_128x64.sv rtl/bm_regfile_64x64.sv
+RTL_burin_bm ?= $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
+VIEW_CORNERS := SS TT FF
+BANK_VIEWS := $(BUILD)/bm_bank/bm_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bm_bank/bm_bank_$(corner).lib)
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_LEF)/$(macro).lef)
+
+SYNTH_SCRIPTS := flow/synth.tcl flow/common.tcl flow/abc_delay.script flow/bm_clock_gate_map.v
+OPENROAD_SCRIPTS := flow/load.tcl flow/common.tcl
+SDC_bm_bank := constraints/bm_bank.func.sdc constraints/bm_bank.sdc
+SDC_burin_bm := constraints/burin_bm.func.sdc constraints/burin_bm.sdc
+
+.PHONY: FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) views-bm_bank \
+	check-floorplan check-floorplan-negative
+
+# Writes the hash of the prerequisites, and touches the file only when the hash changes.
+define hash_inputs
+@mkdir -p $(@D)
+@echo "$(RTL_$*)" | cat - $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Runs a tool into a log, shows the log's end on failure and fails on a constraint that matches nothing.
+define run
+@echo "$(2) > $(1)"
+@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+@if grep -E "STA-0[0-9]+\] (.*'.*' not found|no valid objects)" $(1); then \
+	echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+OPENROAD_RUN = env LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+.SECONDEXPANSION:
+.PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/floorplan.hash $(BUILD)/%/scan.hash $(BUILD)/%/pdn.hash \
+	$(BUILD)/%/place.hash $(BUILD)/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_scan.odb $(BUILD)/%/2_pdn.odb \
+	$(BUILD)/%/3_place.odb $(BUILD)/bm_bank/bm_bank_%.lib
+
+# SYNTHESIS
+$(BUILD)/%/synth.hash: $$(RTL_$$*) $(SYNTH_SCRIPTS) flow/%.cfg.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	$(call run,$(BUILD)/$*/synth.log,env TMPDIR=/tmp LEVEL=$* BUILD_DIR=$(BUILD)/$* RTL_FILES="$(RTL_$*)" \
+		$(YOSYS) -c flow/synth.tcl)
+	@grep -A3 "cells$$" $(BUILD)/$*/synth_stat.txt | head -1
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+$(BUILD)/%/floorplan.hash: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.floorplan.tcl $(OPENROAD_SCRIPTS) \
+		flow/%.cfg.tcl $$(SDC_$$*) FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.hash
+	$(call run,$(BUILD)/$*/floorplan.log,$(OPENROAD_RUN) flow/floorplan.tcl)
+	@grep "^floorplan:" $(BUILD)/$*/floorplan.log
+
+$(BUILD)/%/scan.hash: $(BUILD)/%/1_floorplan.odb flow/scan_swap.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/1_scan.odb: $(BUILD)/%/scan.hash
+	$(call run,$(BUILD)/$*/scan.log,$(OPENROAD_RUN) flow/scan_swap.tcl)
+	@grep "^scan:" $(BUILD)/$*/scan.log
+
+$(BUILD)/%/pdn.hash: $(BUILD)/%/1_scan.odb flow/pdn.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/pdn.hash
+	$(call run,$(BUILD)/$*/pdn.log,$(OPENROAD_RUN) flow/pdn.tcl)
+
+# PLACEMENT
+$(BUILD)/%/place.hash: $(BUILD)/%/2_pdn.odb flow/place.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl $$(SDC_$$*) FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.hash
+	$(call run,$(BUILD)/$*/place.log,$(OPENROAD_RUN) flow/place.tcl)
+	@grep -E "^(worst slack|tns|Design area|threshold)" $(BUILD)/$*/place.log
+	klayout -zz -rd def_file=$(BUILD)/$*/3_place.def -rd png_file=$(BUILD)/$*/place.png -rd width_pixels=600 \
+		-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$*),$(BUILD)/bm_bank/bm_bank.lef)" -r flow/layout_image.py
+
+# BANK VIEWS
+# One session a corner, because with several corners loaded every view gets the slow clock to output.
+$(BUILD)/bm_bank/views.hash: $(BUILD)/bm_bank/3_place.odb flow/views.tcl $(OPENROAD_SCRIPTS) flow/bm_bank.cfg.tcl \
+		$(SDC_bm_bank) FORCE
+	$(hash_inputs)
+
+$(BUILD)/bm_bank/bm_bank_%.lib: $(BUILD)/bm_bank/views.hash
+	$(call run,$(BUILD)/bm_bank/views_$*.log,env LEVEL=bm_bank BUILD_DIR=$(BUILD)/bm_bank CORNER=$* \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl)
+
+$(BUILD)/bm_bank/bm_bank.lef: $(BUILD)/bm_bank/bm_bank_SS.lib
+
+# The top reads the bank's views.
+$(BUILD)/burin_bm/floorplan.hash: $(BANK_VIEWS)
+
+# TARGETS
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_pdn.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
+views-bm_bank: $(BANK_VIEWS)
+
+check-floorplan: $(BUILD)/bm_bank/3_place.odb
+	env LEVEL=bm_bank BUILD_DIR=$(BUILD)/bm_bank $(OPENROAD) -no_init -no_splash -threads 1 -exit \
+		flow/check_floorplan.tcl > $(BUILD)/bm_bank/check_floorplan.log 2>&1 || true
+	@grep -E "^(FAIL|check_floorplan)" $(BUILD)/bm_bank/check_floorplan.log || tail -20 $(BUILD)/bm_bank/check_floorplan.log
+	@grep -q "^check_floorplan: PASS" $(BUILD)/bm_bank/check_floorplan.log
+
+# The check must refuse a bank pin moved to the west edge.
+check-floorplan-negative: $(BUILD)/bm_bank/3_place.odb
+	env LEVEL=bm_bank BUILD_DIR=$(BUILD)/bm_bank CHECK_AMEND=tests/cases/check_floorplan_pin_west.tcl \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl \
+		> $(BUILD)/bm_bank/check_floorplan_negative.log 2>&1; test $$? -ne 0
+	grep "^FAIL pin wr0_valid is on the west edge" $(BUILD)/bm_bank/check_floorplan_negative.log

@@ -1,0 +1,46 @@
+source flow/common.tcl
+set level $::env(LEVEL)
+set out_dir $::env(BUILD_DIR)
+source flow/$level.cfg.tcl
+set_thread_count $::env(THREADS)
+
+# PHYSICAL LIBRARIES
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $level_macros {
+    read_lef $lef_dir/$macro.lef
+}
+foreach block $level_blocks {
+    read_lef $block_dir/$block.lef
+}
+
+# TIMING LIBRARIES
+# Setup is timed at SS and hold at SS and FF. The macros have a typical view only, used at both corners.
+set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {SS FF}}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [stdcell_libs $corner {LVT RVT SLVT}] {
+        read_liberty -corner $corner $lib
+    }
+    foreach macro $level_macros {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach block $level_blocks {
+        read_liberty -corner $corner $block_dir/${block}_$corner.lib
+    }
+}
+
+proc check_supply_pins {} {
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} { error "$unconnected supply pins are not connected" }
+}

@@ -1,0 +1,58 @@
+source flow/load.tcl
+read_db $out_dir/2_pdn.odb
+source $platform/setRC.tcl
+read_sdc constraints/$design.func.sdc
+set_dont_use $dont_use_cells
+
+# CONSTRAINT CHECKS
+# Until the chains are stitched, a scan output that a block or a tie holds low has no path, and only that is let
+# pass.
+check_setup -verbose
+set problems 0
+foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects [lrange $problem 1 end]
+    if {!$scan_chains_stitched} {
+        set objects [lsearch -all -inline -not -glob $objects {scan_out*}]
+    }
+    incr problems [expr {[llength $objects] ? 1 : 0}]
+}
+if {$problems} {
+    error "check_setup found unconstrained or unclocked timing"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR AND LEGALIZATION
+repair_design
+# The edge columns and the spine fill up locally, so the legalizer may move a cell up to about 100 um.
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $out_dir/place_paths.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# SLVT is allowed on at most a quarter of the cells.
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+puts "threshold voltage cells: $counts"
+if {[dict get $counts SL] > 0.25 * [tcl::mathop::+ {*}[dict values $counts]]} {
+    error "SLVT cells exceed a quarter of the cells"
+}
+
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def

@@ -1,0 +1,64 @@
+# Burin-BM
+
+Burin-BM is the shared packet buffer manager of a USB4 host router. It stores the packets of two DMA streams and two
+link streams as chains of 64-byte buffers in 64 KB of SRAM, spread over four banks, and hands them out in order at one
+256-bit beat per cycle on each port. It is built in ASAP7 at 1.06 GHz (943 ps) as one partition, `bm_bank`, placed
+four times under the top level `burin_bm`, with 28 SRAM macros in all. An AHB-Lite slave on its own 533 MHz clock
+gives access to per-ring quotas and counters.
+
+![Placed bank](runs/bm_bank_place.png)
+
+The design is not signed off. The trial netlist is placed at the bank level; the top level, routing, GDS and the full
+sign-off run are still to come (see the table and `signoff/pending`).
+
+## Targets and results
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Sustained rate, every port | at least 0.9 beats per cycle | 0.998 (bench run workload) | r03 |
+| Read latency, issue to port | at most 9 cycles | 8 cycles (RTL assertion, no contention) | r03 |
+| Bench, all runs on the RTL | pass | 12 of 12 pass, about 6 s | r03 |
+| Coverage, lines and branches | 90% | passes at both levels | r03 |
+| Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
+| Mutants, top level | 26 of 30, 14 of 20 | 24 of 30, control passes (open) | r03 |
+| Cells, all levels | about 112,000 | 127,386 at synthesis, `QUEUE_DEPTH` 4 | r01 |
+| Bank utilization at floorplan | 52% | 51.9% | r02 |
+| Bank placed setup slack at SS | about -47 ps or better | +30.4 ps | r02 |
+| Top placed setup slack at SS | about -47 ps or better | open | r04 |
+| SLVT share | at most 25% of cells | 0% in the placed bank | r02 |
+| Routing, GDS, DRC, LVS, IR, power, hold after clock tree | per the limits | not run | |
+
+Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the simulation models of the SRAM macros |
+| `tb/` | the top-level bench (`burin_bm_tb`) and the bank's pin-level bench (`bm_bank_tb`) |
+| `model/` | the Python reference model and the Murphi models of the buffer protocol and bank pipeline |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow/flow.mk` |
+| `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
+| `doc/` | specification, interface, partition, models and design review |
+| `runs/` | the table of runs, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off), Verilator, Yosys with `read_slang`,
+OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+`make model` needs Debian's `rumur`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off of function (lock, design, bench, mutants), bank flow through placement with the floorplan check, and `signoff run --early` on both levels |
+| `make bench` | builds the bench with Verilator and runs all twelve runs |
+| `make model` | runs the Murphi models (outside CI, about four minutes) |
+| `make estimate` | the reference model's throughput estimate |
+| `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
+| `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
+
+`build/` may be a link to a folder elsewhere. Every flow stage keeps a hash of its inputs and runs again only when
+their contents change.
