@@ -134,7 +134,28 @@ interface* now give.
      - medium
      - An access during initialization waits until both tables and all banks are initialized.
      - bench run reset_core (quota write to ring 31 in the first possible cycle)
+   * - S7
+     - The buffer-life model found that a read engine which frees a buffer before that buffer's own link entry has
+       been read lets a writer reuse the buffer and rewrite the entry first. The read engine issues the link read
+       when the buffer's ID is known, which in practice is several cycles before its last beat drains, but no rule
+       ties the two together.
+     - medium
+     - Not fixed yet. The reuse takes at least the free FIFO, the allocator and four further buffers of a new
+       packet, so the race needs an unusually long link-read delay. The read engine should hold a buffer's free until
+       its link read has returned.
+     - Murphi run buffer_life_free_before_link (fails as expected without the rule), bench run models (scenario 3,
+       passes); open
+   * - S8
+     - A probe of the top-level bench found that no read met a queued write and no free was held by the free hold
+       over all twelve runs. The allocator spreads each packet over the four banks and the read credits keep a read
+       behind its write, so these paths cannot be reached from the block's ports.
+     - low
+     - The bank level's own bench drives the pins directly and checks forwarding, the free hold and contention
+       cycle by cycle.
+     - bank bench (mutants 27 of 30 at the bank level), run r03
 
-None of these checks has been run yet. The bench runs, the RTL assertions, the two Murphi models, the four-state reset
-simulation, the utilization script, both global routes and the sign-off IR check are still to come, and each row stays
-open until its check passes.
+Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
+Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they
+should, the RTL assertions on return FIFO overflow and read latency hold in every run, and the bank's floorplan meets
+52%. Still to come are the four-state reset simulation, the top's placement and global route, the bank's global
+route (R10), the top's global route (R11) and the sign-off IR check (S2).

@@ -362,8 +362,16 @@ the columns widen to keep the top at 1.6:1.
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No synthesis has been run yet. Until it is, the figures above are our estimates: 20,000 to 24,000 cells for a
-bank and 16,000 to 32,000 cells at the top, a bank of about 80 by 207 um at 52% and a top of about 390 by 244 um.
+The first synthesis (run r01) gave 16,422 cells a bank and 61,698 at the top at ``QUEUE_DEPTH`` 4, 127,386 in all.
+Depth 3 would come nearer the 112,000 of the requirements (115,463 cells) but held the sustained workload to 0.887
+beats a cycle on two of eight seeds, so the depth stays at 4. The top is twice the plan's size because its 18,987
+flops each map to a cell with only an inverted output and cost an inverter, and 8,192 of them are the return FIFOs.
+
+The bank's height is fixed by the two stacks and the band at 205.26 um, rounded to 768 rows (207.36 um). At 52% of
+cells, taps and macros over the core its width is 78.30 um, which leaves a column of 44.86 um (run r02, 51.9% at the
+floorplan). The planned sizes are now 16,500 cells a bank, 62,000 at the top and a bank core of 78.30 by 207.36 um.
+The top's floorplan is still being sized. Its spine was raised to 39.96 um and its columns to 26 um to legalize the
+larger top, for a die of 406.03 by 252.72 um (1.61:1).
 
 Power
 -----

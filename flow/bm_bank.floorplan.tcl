@@ -24,15 +24,7 @@ set y [expr {$band_top - 28.0 - 0.1}]
 place_macro -macro_name [$free_fifo getName] -location [list [expr {$urx - 8.36}] $y] -orientation R0
 
 # KEEP-OUTS
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    keep_out "[$inst getName] halo" \
-        [expr {max($llx, [ord::dbu_to_microns [$box xMin]] - $macro_halo)}] \
-        [expr {max($lly, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}] \
-        [expr {min($urx, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}] \
-        [expr {min($ury, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
-}
+macro_halos $llx $lly $urx $ury $macro_halo
 
 # PINS
 # Every pin is on the south edge, in groups. Port 0 (DMA) groups lie west and port 1 (link) groups east, as their

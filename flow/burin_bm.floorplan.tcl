@@ -32,15 +32,7 @@ foreach {direction side} {tx west rx east} {
 }
 
 # KEEP-OUTS
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    keep_out "[$inst getName] halo" \
-        [expr {max($llx, [ord::dbu_to_microns [$box xMin]] - $macro_halo)}] \
-        [expr {max($lly, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}] \
-        [expr {min($urx, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}] \
-        [expr {min($ury, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
-}
+macro_halos $llx $lly $urx $ury $macro_halo
 for {set i 0} {$i < 3} {incr i} {
     set x [expr {$llx + $column_width + $i * ($bank_width + $bank_channel) + $bank_width}]
     keep_out "channel $i" $x [expr {$lly + $spine_height}] [expr {$x + $bank_channel}] $ury

@@ -45,6 +45,19 @@ proc keep_out {name x1 y1 x2 y2} {
     puts "keep-out $name: $x1 $y1 $x2 $y2"
 }
 
+# Every macro gets a keep-out of its halo, clipped to the core.
+proc macro_halos {llx lly urx ury halo} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        keep_out "[$inst getName] halo" \
+            [expr {max($llx, [ord::dbu_to_microns [$box xMin]] - $halo)}] \
+            [expr {max($lly, [ord::dbu_to_microns [$box yMin]] - $halo)}] \
+            [expr {min($urx, [ord::dbu_to_microns [$box xMax]] + $halo)}] \
+            [expr {min($ury, [ord::dbu_to_microns [$box yMax]] + $halo)}]
+    }
+}
+
 # Pins are spread evenly along one side between two coordinates, in the order given, alternating between the
 # layers, each on its own layer's track.
 proc place_edge_pins {pins side layers from to} {

@@ -1,0 +1,50 @@
+Runs
+====
+
+Timing is at SS with 5% OCV on cells and nets, 10% on the macros and 28 ps of setup uncertainty, with ideal clocks
+until a clock tree is built. Hold is the worst hold slack at that stage. Overflow and DRC counts come from global and
+detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - both
+     - synthesis at three queue depths
+     -
+     -
+     -
+     -
+     -
+     - 16,422 and 61,698 cells at depth 4
+     - ``r01-queue-depth.rst``
+   * - r02
+     - ``bm_bank``
+     - placement
+     - +30.4
+     - 0
+     - -11.0
+     - not run
+     - not run
+     - 8,715 um2, 54%
+     - ``r02-bank-place.rst``
+   * - r03
+     - both
+     - RTL: bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r03-function.rst``
