@@ -4,7 +4,7 @@ THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all rtl model estimate bench synth floorplan place views ci ci-function ci-early ci-flow signoff clean
+.PHONY: all rtl xcheck xcheck-negative model estimate bench synth floorplan place views ci ci-function ci-early ci-flow signoff clean
 .DELETE_ON_ERROR:
 
 all: bench place
@@ -14,6 +14,24 @@ RTL_TOP := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 
 rtl:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Irtl $(RTL_TOP) rtl/macros/*.v --top-module burin_bm
+
+# FOUR-STATE RESET CHECK
+# Icarus starts every register unknown; after each reset no control output may stay unknown.
+XCHECK_DIR := build/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_DIR)/sim -Irtl $(RTL_TOP) rtl/macros/*.v tb/xcheck_tb.sv 2> $(XCHECK_DIR)/build.log
+	vvp -n $(XCHECK_DIR)/sim | tee $(XCHECK_DIR)/run.log
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/run.log
+
+# The same check on a copy with one reset removed must fail.
+xcheck-negative:
+	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad && cp -r rtl $(XCHECK_DIR)/bad/
+	cd $(XCHECK_DIR)/bad && patch -s -p1 < $(CURDIR)/tests/cases/xcheck_state_without_reset.patch
+	cd $(XCHECK_DIR)/bad && iverilog -g2012 -o sim -Irtl $(RTL_TOP) rtl/macros/*.v $(CURDIR)/tb/xcheck_tb.sv 2> build.log
+	vvp -n $(XCHECK_DIR)/bad/sim | tee $(XCHECK_DIR)/bad/run.log
+	@grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
 
 include model/murphi/model.mk
 include tb/bench.mk
@@ -25,7 +43,7 @@ floorplan: floorplan-bm_bank floorplan-burin_bm
 place: place-bm_bank place-burin_bm
 
 # CONTINUOUS INTEGRATION
-ci: ci-function ci-flow ci-early
+ci: ci-function xcheck xcheck-negative ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function

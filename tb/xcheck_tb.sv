@@ -26,13 +26,43 @@ module xcheck_tb;
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(21'd0), .scan_out
   );
 
+  // CONTROL OUTPUTS
+  // sop and eop qualify a beat, so they count only while their valid is high.
+  wire [10:0] control = {dmaw_ready, lnrx_ready, dmar_valid, lntx_valid,
+                         dmar_valid === 1'b0 ? 2'b00 : {dmar_sop, dmar_eop},
+                         lntx_valid === 1'b0 ? 2'b00 : {lntx_sop, lntx_eop},
+                         ahb_hreadyout, ahb_hresp, |scan_out};
+  integer unknown_cycles = 0;
+  integer checked_cycles = 0;
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      checked_cycles = checked_cycles + 1;
+      if (^control === 1'bx) begin
+        unknown_cycles = unknown_cycles + 1;
+        if (unknown_cycles < 5)
+          $display("XCHECK unknown control output %b at %0t", control, $time);
+      end
+    end
+  end
+
+  // Registers start unknown; the resets must clear every control output. Checking starts two clock
+  // edges after each reset is asserted, which covers the synchronizers' asynchronous assertion.
   initial begin
+    #3.0;
+    checking = 1'b1;
     #20 rst_n = 1; hresetn = 1;
+    #300;
+    rst_n = 0;
+    #10 rst_n = 1;
     #200;
-    if ((^{dmaw_ready, lnrx_ready, dmar_valid, lntx_valid, ahb_hreadyout, ahb_hresp, scan_out}) === 1'bx)
-      $display("XCHECK FAIL %b %b %b %b %b %b", dmaw_ready, lnrx_ready, dmar_valid, lntx_valid, ahb_hreadyout, ahb_hresp);
+    if (checked_cycles < 500)
+      $display("XCHECK FAIL only %0d cycles checked", checked_cycles);
+    else if (unknown_cycles != 0)
+      $display("XCHECK FAIL %0d cycles with an unknown control output", unknown_cycles);
     else
-      $display("XCHECK PASS ready %b %b", dmaw_ready, lnrx_ready);
+      $display("XCHECK PASS %0d cycles", checked_cycles);
     $finish;
   end
 endmodule
