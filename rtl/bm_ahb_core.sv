@@ -38,6 +38,10 @@ module bm_ahb_core
   localparam logic [4:0] REGION_STATUS = 5'd8;
 
   logic        request_sync;
+  logic        request_held;
+  logic [9:0]  held_address;
+  logic        held_write;
+  logic [31:0] held_wdata;
   logic        request_new;
   logic [4:0]  region;
   logic        direction;
@@ -56,27 +60,49 @@ module bm_ahb_core
   // Quotas are 11 bits wide.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_wdata;
-  assign unused_wdata = ^request_wdata[31:11];
+  assign unused_wdata = ^held_wdata[31:11];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // DECODE
-  assign region = request_address[9:5];
-  assign status_ring = request_address[4:0];
+  assign region = held_address[9:5];
+  assign status_ring = held_address[4:0];
   assign direction = region[0];
   assign field = region[2:1];
 
   // Quotas are read and written through the engine; admitted and dropped counts are only read.
-  assign through_engine = (region <= REGION_LAST_ENGINE) & (!request_write | (region <= 5'd1));
-  assign request_new = (request_sync != acknowledge_toggle) & core_ready & !engine_busy;
+  assign through_engine = (region <= REGION_LAST_ENGINE) & (!held_write | (region <= 5'd1));
+  assign request_new = request_held & core_ready & !engine_busy;
+
+  // CAPTURE
+  // The request fields come from the hclk domain and are held steady until acknowledged. They are
+  // taken into this domain only once the synchronized toggle shows a new request.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      request_held <= 1'b0;
+    else if ((request_sync != acknowledge_toggle) && !request_held)
+      request_held <= 1'b1;
+    else if (request_new && !through_engine)
+      request_held <= 1'b0;
+    else if (engine_busy && access_done[direction])
+      request_held <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((request_sync != acknowledge_toggle) && !request_held) begin
+      held_address <= request_address;
+      held_write <= request_write;
+      held_wdata <= request_wdata;
+    end
+  end
 
   always_comb begin
     direct_data = '0;
     if ((region == REGION_TX_USAGE) || (region == REGION_RX_USAGE)) begin
       direct_data[10:0] = status_in_use[direction];
       direct_data[23:16] = status_queued[direction];
-    end else if ((region == REGION_STATUS) && (request_address[4:2] == 3'd0)) begin
-      direct_data[8:0] = free_count[request_address[1:0]];
-    end else if ((region == REGION_STATUS) && (request_address[4:0] == 5'd4)) begin
+    end else if ((region == REGION_STATUS) && (held_address[4:2] == 3'd0)) begin
+      direct_data[8:0] = free_count[held_address[1:0]];
+    end else if ((region == REGION_STATUS) && (held_address[4:0] == 5'd4)) begin
       direct_data[7:0] = queue_level[0];
       direct_data[23:16] = queue_level[1];
     end
@@ -97,7 +123,7 @@ module bm_ahb_core
           access_valid[direction] <= 1'b1;
           engine_busy <= 1'b1;
         end else begin
-          response_data <= request_write ? 32'd0 : direct_data;
+          response_data <= held_write ? 32'd0 : direct_data;
           acknowledge_toggle <= request_sync;
         end
       end
@@ -105,7 +131,7 @@ module bm_ahb_core
         engine_busy <= 1'b0;
         acknowledge_toggle <= request_sync;
         response_data <= '0;
-        if (!request_write) begin
+        if (!held_write) begin
           case (field)
             2'd0: response_data[10:0] <= returned.quota;
             2'd1: response_data[18:0] <= returned.admitted;
@@ -114,9 +140,9 @@ module bm_ahb_core
         end
       end
     end
-    access_write <= request_write;
-    access_ring <= request_address[4:0];
-    access_quota <= request_wdata[10:0];
+    access_write <= held_write;
+    access_ring <= held_address[4:0];
+    access_quota <= held_wdata[10:0];
   end
 
   always_ff @(posedge clk) begin
