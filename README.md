@@ -18,6 +18,7 @@ sign-off run are still to come (see the table and `signoff/pending`).
 | Sustained rate, every port | at least 0.9 beats per cycle | 0.998 (bench run workload) | r03 |
 | Read latency, issue to port | at most 9 cycles | 8 cycles (RTL assertion, no contention) | r03 |
 | Bench, all runs on the RTL | pass | 12 of 12 pass, about 6 s | r03 |
+| No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`) | r03 |
 | Coverage, lines and branches | 90% | passes at both levels | r03 |
 | Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
 | Mutants, top level | 26 of 30, 14 of 20 | 24 of 30, control passes (open) | r03 |
@@ -59,6 +60,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
+| `make xcheck` | the four-state reset check in Icarus; `make xcheck-negative` shows it failing on a copy with one reset removed |
 
 `build/` may be a link to a folder elsewhere. Every flow stage keeps a hash of its inputs and runs again only when
 their contents change.
