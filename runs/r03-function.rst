@@ -17,14 +17,16 @@ Run r03: bench, coverage and mutants at both levels
      - pass (59 s)
      - pass (21 s)
    * - mutants, all modules
-     - 24 of 30 (fail, 26 needed), 754 s
+     - 24 of 30 (fail, 26 needed), 754 s; 23 of 30 after commit 039e594
      - 27 of 30 (pass), 84 s
    * - mutants, control logic
      - 18 of 20 (pass)
      - 18 of 20 (pass)
 
 The first top-level draw caught 22 of 30. Runs 11 (``exhaust``) and 12 (``models``) caught two more, USAGE of TX ring
-25 and the second entry of a bank's link read queue. The other six survivors at the top lie in the bank's forwarding
+25 and the second entry of a bank's link read queue. The second catch depended on the exact timing of one seed: once
+the AHB request fields gained a capture register (commit 039e594) the same draw caught 23 of 30, with the link read
+queue mutant surviving again. The other six survivors at the top lie in the bank's forwarding
 path, free hold, deep read queues and one write credit count. A probe copy of the bench, never committed, counted over
 all twelve runs no read that met a queued write and no free held by the free hold. The allocator spreads every packet
 over the four banks, and four read credits per reader per bank keep a read from reaching a bank before its write has

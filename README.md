@@ -21,7 +21,7 @@ sign-off run are still to come (see the table and `signoff/pending`).
 | No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`) | r03 |
 | Coverage, lines and branches | 90% | passes at both levels | r03 |
 | Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
-| Mutants, top level | 26 of 30, 14 of 20 | 24 of 30, control passes (open) | r03 |
+| Mutants, top level | 26 of 30, 14 of 20 | 23 of 30, control 18 of 20 (open) | r03 |
 | Cells, all levels | about 112,000 | 127,386 at synthesis, `QUEUE_DEPTH` 4 | r01 |
 | Bank utilization at floorplan | 52% | 51.9% | r02 |
 | Bank placed setup slack at SS | about -47 ps or better | +30.4 ps | r02 |
