@@ -48,3 +48,13 @@ detailed routing, which no run has reached yet.
      -
      -
      - ``r03-function.rst``
+   * - r04
+     - ``burin_bm``
+     - placement
+     - -437.1
+     - -377,028
+     - -16.0
+     - not run
+     - not run
+     - 79,504 um2, 79%
+     - ``r04-top-place.rst``

@@ -8,8 +8,8 @@ gives access to per-ring quotas and counters.
 
 ![Placed bank](runs/bm_bank_place.png)
 
-The design is not signed off. The trial netlist is placed at the bank level; the top level, routing, GDS and the full
-sign-off run are still to come (see the table and `signoff/pending`).
+The design is not signed off. Both levels are placed at full size. The bank meets its placed timing; the top misses it by 437 ps on two RTL paths
+(run r04). Routing, GDS and the full sign-off run are still to come (see the table and `signoff/pending`).
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ sign-off run are still to come (see the table and `signoff/pending`).
 | Cells, all levels | about 112,000 | 127,386 at synthesis, `QUEUE_DEPTH` 4 | r01 |
 | Bank utilization at floorplan | 52% | 51.9% | r02 |
 | Bank placed setup slack at SS | about -47 ps or better | +30.4 ps | r02 |
-| Top placed setup slack at SS | about -47 ps or better | open | r04 |
-| SLVT share | at most 25% of cells | 0% in the placed bank | r02 |
+| Top placed setup slack at SS | about -47 ps or better | -437.1 ps, TNS -377 ns (open) | r04 |
+| SLVT share | at most 25% of cells | 0% in both placed levels | r02, r04 |
 | Routing, GDS, DRC, LVS, IR, power, hold after clock tree | per the limits | not run | |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
