@@ -8,6 +8,20 @@ set sync_first_stage {*u_*sync*.stage1*}
 # The top's spine and columns fill up locally, so cells may move up to 2000 by 400 um (DPL-0036 at 500 sites).
 set legalize_options {-max_displacement {2000 400}}
 
+# The legalizer's time grows with its range whether or not a cell needs it. After 13,469 buffers on r13's stitched
+# top it took 172 s at its default range and had not finished after 15 minutes at the wide one, so the wide range
+# is used only when the default range fails.
+if {[info commands detailed_placement_wide] eq ""} {
+    rename detailed_placement detailed_placement_wide
+}
+proc detailed_placement {args} {
+    if {$args eq $::legalize_options} {
+        if {![catch {detailed_placement_wide}]} return
+        puts "legalization: default range failed, widening to $args"
+    }
+    detailed_placement_wide {*}$args
+}
+
 # CLOCK TREE
 set clock_wire_layer M7
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -28,9 +42,12 @@ set setup_margin 10.0
 set route_setup_margin 40.0
 # Percent of the slew limit. Extraction read slews up to 27% above the global-route estimates (run r06).
 set slew_margin 30.0
-# A 65 um wire on the lower layers reached 531 ps of slew once routed (r08), so long wires are split earlier.
-set max_wire_length 40.0
-set clock_tree_hold_margin 20.0
+# A 65 um wire on the lower layers reached 531 ps of slew once routed (r08), so long wires are split earlier. At
+# 40 um the top's clock-tree stage added 25,308 buffers on r13's placement, at 60 um 13,469, as in the bank.
+set max_wire_length 60.0
+# At 20 ps, 25,024 of the top's endpoints were within the margin after r13's clock tree, and repair added 25,298
+# buffers without clearing them, so the top's tree stage repairs to a smaller margin and the routed ECO does the rest.
+set clock_tree_hold_margin 5.0
 set hold_margin 5.0
 set hold_buffer_percent 40
 # A cell on a failing hold path is made slower only where its setup slack exceeds this.

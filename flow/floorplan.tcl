@@ -82,8 +82,10 @@ proc place_edge_pins {pins side layers from to} {
             left   { set location [list [ord::dbu_to_microns [$die xMin]] $position] }
             right  { set location [list [ord::dbu_to_microns [$die xMax]] $position] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size [list $width [expr {4 * $width}]] \
-            -force_to_die_boundary
+        # A pin runs along its layer's direction, into the die.
+        set size [list $width [expr {4 * $width}]]
+        if {$side in {left right}} { set size [lreverse $size] }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }

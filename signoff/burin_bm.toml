@@ -2,10 +2,14 @@ include = "signoff/burin_bm.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout judged, by default the flow's own (another with -D top=FOLDER).
+[vars]
+top = "build/burin_bm"
+
 [files]
 synth = "build/burin_bm/synth.v"
-odb = "build/burin_bm/final.odb"
-gds = "build/burin_bm/final.gds"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
