@@ -233,7 +233,7 @@ foreach corner $corners {
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
     foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
         puts [format "worst slack %s %s %.1f" $side $corner [get_property $path slack]]
     }
 }

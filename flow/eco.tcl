@@ -26,7 +26,7 @@ proc worst_slacks {label} {
     global corners
     foreach corner $corners {
         foreach side {max min} {
-            set path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+            set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
             puts [format "eco: %s, worst slack %s %s %.1f" $label $side $corner [get_property $path slack]]
         }
     }

@@ -48,7 +48,7 @@ foreach corner $corners {
     report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $out_dir/final_paths_min_$corner.txt
     foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
         puts [format "final: worst slack %s %s %.1f" $side $corner [get_property $path slack]]
     }
 }

@@ -41,7 +41,7 @@ check_supply_pins
 estimate_parasitics -global_routing
 foreach corner $corners {
     foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
         puts [format "global route: worst slack %s %s %.1f" $side $corner [get_property $path slack]]
     }
 }

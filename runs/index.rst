@@ -148,3 +148,13 @@ detailed routing.
      - not run
      - 81,150 um2, 80%
      - ``r13-top-timing-rtl.rst``
+   * - r14
+     - ``burin_bm``
+     - clock tree; global route stopped (overflow)
+     - -1,072.0 (placed)
+     - -633,337 (placed)
+     - -75.6 (after the tree)
+     - 596,664 (probe)
+     - not run
+     - 83,293 um2, 82%
+     - ``r14-top-first-pass.rst``

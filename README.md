@@ -9,8 +9,9 @@ gives access to per-ring quotas and counters.
 ![Routed bank, run r12](runs/bm_bank_final_r12.png)
 
 The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run signoff/bm_bank.toml` gives SIGNOFF
-PASS on its GDS (run r12). The top is placed at full size on the current RTL but misses timing by 1.1 ns (run r11),
-and has no clock tree, route or GDS yet. See the table and `signoff/pending`.
+PASS on its GDS (run r12). The top has a clock tree on the current RTL (run r14), but misses timing by 1.07 ns after
+placement and its global route overflows along the spine, so it has no route, GDS or sign-off run yet. See the table
+and `signoff/pending`.
 
 ## Targets and results
 
@@ -26,14 +27,17 @@ and has no clock tree, route or GDS yet. See the table and `signoff/pending`.
 | Cells, all levels | about 112,000 | 128,114 at synthesis (16,422 a bank, 62,426 top), `QUEUE_DEPTH` 4 | r01, r05 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -1,100 ps, TNS -688 ns (open); r04's -437 ps came from RTL of 039e594 | r11 |
+| Top placed setup slack at SS | about -47 ps or better | -1,072 ps, TNS -633 ns (open); r04's -437 ps came from RTL of 039e594 | r14 |
+| Top clock tree, hold after repair | 0 or better | -75.6 ps on the link input registers, TNS -43.5 ns (open) | r14 |
+| Top scan chains (flush of the stitched netlist) | every chain | 21 chains, 33,491 flops, PASS | r14 |
+| Top global route overflow | none | 596,664 in a five-iteration probe, spine and banks' lower edge (open) | r14 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
-| SLVT share | at most 25% of cells | 1.6% in the routed bank, 1.3% in the placed top | r12, r11 |
+| SLVT share | at most 25% of cells | 1.6% in the routed bank, 1.4% in the placed top | r12, r14 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (flow of commit 4c015d7) | r12 |
-| Top clock tree, routing, GDS and sign-off run | per the limits | not run: r11's clock-tree stage did not finish | r11 |
+| Top routing, GDS and sign-off run | per the limits | not run: global routing did not converge | r14 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
@@ -67,8 +71,9 @@ link, a flop taken out of its chain, 600 ps of setup uncertainty and a bank move
 own-checks-negative` runs all four. The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
 chains" and "3586 flops, the netlist has 3587"). The other two need the top's final database, which does not exist
 yet, so they have not been seen to fail for their own reasons. On run r12's bank the scan flush found four chains of
-896 and 897 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). None
-of the three has run on the top. The SDC limits no clock slew, so no clock-slew script is needed.
+896 and 897 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). On
+run r14's stitched top (a database, not a final netlist) the scan flush passed in 24 minutes of Icarus. Flat timing and
+the physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew script is needed.
 
 ## Tools
 
