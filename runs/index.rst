@@ -158,3 +158,23 @@ detailed routing.
      - not run
      - 83,293 um2, 82%
      - ``r14-top-first-pass.rst``
+   * - r15
+     - ``burin_bm``
+     - global placement with placement regions, stopped unconverged (not merged)
+     - not reached
+     -
+     -
+     - not run
+     - not run
+     -
+     - ``r15-top-regions.rst``
+   * - r16
+     - ``burin_bm``
+     - placement and global-route probe, three outlines
+     - -1,048.1 to -1,681.7 (wirelength-driven)
+     -
+     - not timed
+     - 56,826 to 106,810 (listed bins)
+     - not run
+     - 57% to 77% at floorplan
+     - ``r16-spine-probe.rst``

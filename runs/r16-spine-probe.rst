@@ -1,0 +1,50 @@
+Run r16: three top outlines judged by global-route overflow after placement
+===========================================================================
+
+Run r14's global route overflowed along the spine and over the banks' lower edge. To see how much a taller spine
+gives, we placed the top three times with ``runs/r16-spine-probe.tcl`` (wirelength-driven global placement, repair,
+legalization, then global routing with five congestion iterations and overflow allowed), each on its own floorplan
+from ``flow/floorplan.tcl`` of commit 15b88ed with the spine and column sizes changed in ``flow/burin_bm.cfg.tcl``.
+Each ran at four threads in a scratch folder, on main's synthesis and the placed bank views. There is no scan
+stitching and no clock tree in this probe, so ``clk`` (5,329 terminals behind its clock gates) and ``scan_en``
+(19,383 terminals) are routed as single nets. The figures compare the outlines with one another, not with r14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine, column (um)
+     - Core (um)
+     - Utilization at floorplan
+     - Global placement
+     - WNS after repair (ps)
+     - Overflow in the 20,000 listed bins (horizontal)
+   * - 39.96, 26 (as r14)
+     - 403.87 by 250.56
+     - 76.6%
+     - diverged, reverted to 22% overflow (``GPL-0999``)
+     - -1,462.0
+     - 106,810 (62,397)
+   * - 60, 42
+     - 435.89 by 270.54
+     - 65.8%
+     - converged at iteration 412
+     - -1,048.1
+     - 62,856 (35,671)
+   * - 80, 58
+     - 467.86 by 290.52
+     - 57.1%
+     - converged at iteration 415
+     - -1,681.7
+     - 56,826 (27,509)
+
+All three outlines keep 1.61:1. The router's report lists at most 20,000 overflowing bins, and every variant filled
+it, so the sums above cover those bins only and the true totals are larger. The probe ran without ``-verbose``, so
+the router's per-layer table was not printed.
+
+A taller spine roughly halves the overflow that the report lists, but no outline here comes near a clean route.
+The base outline's placement diverged in this probe, so its figures overstate the difference to the other two. The
+WNS figures come from a wirelength-driven placement and say little about timing.
+
+What follows: the spine's routing demand has to come down as well as its capacity go up. The candidates are the
+return FIFOs' 8,192 flops, the 24,000 repair buffers that r14 added after the
+tree, and the clock and scan nets, whose share of the demand this probe did not separate.
