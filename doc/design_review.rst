@@ -83,20 +83,20 @@ interface* now give.
      - high
      - Column of about 46 um, register files under the stacks, M5 over the macros between straps, about 2,400
        tracks.
-     - bank global route (not run yet)
+     - bank global route, run r12 (no overflow once M4 kept 90% of its tracks)
    * - R11
      - The 33.6 um register files do not fit a 30 um spine and block M1 to M4 where the bus runs. M6 alone carries
        about 400 of the 1,300 bits.
      - high
      - The ring-state tables and descriptor queues move into the edge columns. The spine holds no macro, and the
        bus uses M2, M4 and M6.
-     - top global route (not run yet)
+     - top global route, run r14: the spine still overflows (see S9)
    * - R12
      - Pin and bus counts were low by about 20%, 1,100 instead of about 1,300.
      - medium
      - Both are planned at about 1,300. The bank's port list has 1,209 pins, 62% of the sites on its 80 um edge at
        every other M3 and M5 track.
-     - bank and top global routes (not run yet)
+     - bank global route, run r12 (no overflow); top global route not clean yet (S9)
    * - S1
      - Frees had no flow control. Under saturating reads the free hold could overflow a free queue and lose
        indices.
@@ -155,9 +155,20 @@ interface* now give.
      - The bank level's own bench drives the pins directly and checks forwarding, the free hold and contention
        cycle by cycle.
      - bank bench (mutants 27 of 30 at the bank level), run r03
+   * - S9
+     - The top's first global route overflowed along the whole spine and over the banks' lower edge (596,664 in a
+       five-iteration probe). The spine was sized for the plan's top and a 1,300-bit bus. The top synthesized at
+       twice the plan's size (62,000 cells), and repair after the clock tree added about 24,000 buffers.
+     - high
+     - None yet. A 60 um spine at the same 1.61:1 outline roughly halved the overflow that the router listed, but did
+       not clear it, so the spine's demand must come down as well.
+     - top global route, runs r14 and r16 (open)
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they
 should, the RTL assertions on return FIFO overflow and read latency hold in every run, and the bank's floorplan meets
 52%. Still to come are the four-state reset simulation, the top's placement and global route, the bank's global
 route (R10), the top's global route (R11) and the sign-off IR check (S2).
+
+Since then the bank's global route has passed without overflow and the bank has passed its sign-off run, IR check
+included (run r12). The top's global route overflowed (run r14, row S9), so R11 and R12 stay open at the top.
