@@ -45,9 +45,28 @@ since the top had never passed its clock-tree stage (r11). Three things came out
 In that scratch run the top's register clock arrivals at SS ran from 390 to 478 ps by unit, and the link input
 registers in the east column were clocked up to 50 ps after the mean at FF. Their leaf buffers sit at the end of a
 long branch (60 ps of wire delay at FF from the level above to one leaf buffer). The port inputs have a minimum input
-delay of 0 from the mean arrival, so each of those registers misses hold by up to 86 ps at FF. Hold repair worked
-on one of them for 2,490 of its iterations and left its slack unchanged. These paths have no cell between the input
-port and the register, and we have not found out why repair leaves them.
+delay of 0 from the mean arrival, so each of those registers misses hold by up to 86 ps at FF. At a margin of 20 ps,
+hold repair worked on one of them for 2,490 of its iterations and left its slack unchanged. Two later trials on the
+same tree, at a margin of 0 and a limit of 30% new buffers, took about 3.5 minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold buffers
+     - ``lnrx_data[210]`` input register (ps)
+     - Worst hold, TNS (ps)
+   * - repair only
+     - 15,563
+     - -82.5 to -30.3
+     - -33.2, -6,425.1
+   * - ``buffer_ports -inputs`` first, then repair
+     - 15,382
+     - -82.5 to -62.9, then +1.7
+     - -33.2, -4,387.8
+
+So repair does reach the port paths, and a buffer on each input helps it, but the late clock at the port registers
+costs about 15,000 buffers in a spine that already overflows.
 
 Stitching and scan flush
 ------------------------
@@ -119,6 +138,7 @@ What follows
 
 * The top's floor plan needs more horizontal tracks along the spine: a taller spine, which changes the outline that
   the specification derives, or fewer cells in it. The return FIFOs hold 8,192 of the top's 18,987 flops.
-* The link and DMA input registers need a clock no later than the mean, or delay on their inputs, before the routed
-  ECO; one delay cell a round is not enough for 86 ps.
+* The link and DMA input registers need a clock no later than the mean. Delay on their inputs works (the trials
+  above), but costs cells where the spine has no room, and the routed ECO's one delay cell a round is not enough
+  for 86 ps.
 * Global routing should be judged on a short probe like the one above before a 50-iteration run is started.
