@@ -133,6 +133,21 @@ synthesis gave (62,000 cells). It now holds most of those cells and about 24,000
 long wires and 12,865 for hold after the tree), and the horizontal layers overflow along its length. Over the banks only M6 and M7
 are free, and they carry what the spine cannot.
 
+We summed the probe's route guides by the net's driver (the longer side of each guide box, so the total of 2.90 m
+exceeds the router's 2.24 m). Nets driven by the buffers that split long wires carry the most::
+
+    driver                             nets    guide length
+    long-wire buffers (wire*)        14,531    1,321,722 um   45.6%
+    other top cells (no unit name)   45,275      794,858 um   27.4%
+    banks' outputs                    2,276      202,571 um    7.0%
+    spine slices (g_spine)            9,023      148,387 um    5.1%
+    clock nets                        2,118      140,600 um    4.8%
+    hold buffers (tree stage)        12,865      115,631 um    4.0%
+
+Most of the synthesized gates carry no unit name, so the second row mixes every unit. The first row is the clearest:
+nearly half of the demand is in wires that were long enough to be split every 60 um, which are the die crossings of
+r11's and r13's timing families and the spine bus.
+
 What follows
 ------------
 
