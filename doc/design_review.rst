@@ -160,8 +160,8 @@ interface* now give.
        five-iteration probe). The spine was sized for the plan's top and a 1,300-bit bus. The top synthesized at
        twice the plan's size (62,000 cells), and repair after the clock tree added about 24,000 buffers.
      - high
-     - None yet. A 60 um spine at the same 1.61:1 outline roughly halved the overflow that the router listed, but did
-       not clear it, so the spine's demand must come down as well.
+     - None yet. A 60 um spine at the same 1.61:1 outline cut the overflow that the router listed by about 40%,
+       but did not clear it, so the spine's demand must come down as well.
      - top global route, runs r14 and r16 (open)
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two

@@ -406,8 +406,8 @@ Both outlines follow from the sizes above and a core margin of 1.08 um (four row
 The die areas can be added to the limits as goals on ``die_area_um2``, one for each level. The bank's outline has
 been through a sign-off run (run r12). The top's has not: its first global route overflowed along the spine and over
 the banks' lower edge (run r14), and a 60 um spine with 42 um columns (435.89 by 270.54 um of core, still 1.61:1)
-roughly halved the overflow without clearing it (run r16). The top's outline is therefore not final, and RTL freeze
-waits for a top that routes.
+cut the listed overflow by about 40% without clearing it (run r16). The top's outline is therefore not final, and
+RTL freeze waits for a top that routes.
 
 Power
 -----

@@ -41,7 +41,8 @@ All three outlines keep 1.61:1. The router's report lists at most 20,000 overflo
 it, so the sums above cover those bins only and the true totals are larger. The probe ran without ``-verbose``, so
 the router's per-layer table was not printed.
 
-A taller spine roughly halves the overflow that the report lists, but no outline here comes near a clean route.
+A 60 um spine cuts the overflow that the report lists by about 40%, and 80 um by about 47%, but no outline here
+comes near a clean route.
 The base outline's placement diverged in this probe, so its figures overstate the difference to the other two. The
 WNS figures come from a wirelength-driven placement and say little about timing.
 

@@ -30,7 +30,7 @@ and `signoff/pending`.
 | Top placed setup slack at SS | about -47 ps or better | -1,072 ps, TNS -633 ns (open); r04's -437 ps came from RTL of 039e594 | r14 |
 | Top clock tree, hold after repair | 0 or better | -75.6 ps on the link input registers, TNS -43.5 ns (open) | r14 |
 | Top scan chains (flush of the stitched netlist) | every chain | 21 chains, 33,491 flops, PASS | r14 |
-| Top global route overflow | none | 596,664 in a five-iteration probe, spine and banks' lower edge; a 60 um spine roughly halves it (open) | r14, r16 |
+| Top global route overflow | none | 596,664 in a five-iteration probe, spine and banks' lower edge; a 60 um spine cuts the listed overflow by about 40% (open) | r14, r16 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
