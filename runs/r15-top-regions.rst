@@ -149,6 +149,16 @@ and ``repair_design`` took 27 minutes, but the legalization was still running af
 this gave no figure either. A first copy of that session, without ``repair_design``, was legalized and timed
 (-5,868 ps on unbuffered spine wires), which is not comparable with r11 and is not used here.
 
+Afterwards we applied the patch to commit 6d43f4b and placed the same floorplan once more with
+``runs/r16-spine-probe.tcl``, wirelength-driven and without reweighting. The regions converged one after another by
+iteration 419, while the overflow of the cells outside them stayed near 0.60 from iteration 500 to 3,380, with the
+density penalty growing from 1.4e-3 to 8.4e+32, and the placer then stopped::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+So the stall does not come from the timing-driven reweighting. The likelier cause is that the cells outside the
+regions do not fit the area that the regions leave them at a density of 0.70.
+
 What was not run or checked
 ---------------------------
 
@@ -162,8 +172,6 @@ What was not run or checked
 
 Next steps, none tried yet:
 
-* Run global placement with the regions but without timing-driven reweighting, or with one reweighting only, to
-  tell whether the rise in overflow comes from the reweighting.
 * Keep the regions for global placement only and remove them before legalization, so that repair buffers and the
   legalizer are free, as the unit cells then start from compact positions.
 * Give the columns more room (a wider column or fewer units in it); the read engine and the output stage fill the
