@@ -1,19 +1,22 @@
 # Run r16: judges a floor plan of the top by its global-route overflow soon after placement, without clock tree.
 # Usage: openroad -exit runs/r16-spine-probe.tcl, with LEVEL=burin_bm, BUILD_DIR and THREADS set as for a flow stage,
-# on the 2_pdn.odb of that folder.
+# on the 2_pdn.odb of that folder, or with PROBE_FROM=3_place on the flow's own placement.
 source flow/load.tcl
 source flow/$level.backend.cfg.tcl
-read_db $out_dir/2_pdn.odb
+set placed [expr {[info exists ::env(PROBE_FROM)] && $::env(PROBE_FROM) eq "3_place"}]
+read_db $out_dir/[expr {$placed ? "3_place" : "2_pdn"}].odb
 source $platform/setRC.tcl
 read_sdc constraints/$design.func.sdc
 set_dont_use $dont_use_cells
 
 # PLACEMENT
 # Wirelength-driven only, which is faster and enough to compare floor plans.
-global_placement -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
-detailed_placement {*}$legalize_options
+if {!$placed} {
+    global_placement -density $place_density -pad_left 1 -pad_right 1
+    estimate_parasitics -placement
+    repair_design -max_wire_length $max_wire_length
+    detailed_placement {*}$legalize_options
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -26,5 +29,5 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out_dir/congestion_probe.rpt
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out_dir/congestion_probe.rpt -verbose
 write_db $out_dir/probe.odb
