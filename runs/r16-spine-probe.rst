@@ -46,6 +46,20 @@ comes near a clean route.
 The base outline's placement diverged in this probe, so its figures overstate the difference to the other two. The
 WNS figures come from a wirelength-driven placement and say little about timing.
 
+The same probe from r14's own timing-driven placement (``PROBE_FROM=3_place``, the 39.96 um spine, pins turned by
+``runs/r14-pin-shapes.tcl``) shows how much the clock-tree stage adds. Before the tree the overflow is 271,559, and
+almost all of it is on the horizontal layers; after the tree r14's probe read 596,664::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              742383        410965           55.36%            16 /  1 / 110129
+    M3             1269909        571826           45.03%             2 /  3 / 213
+    M4              973065        527689           54.23%            33 /  1 / 89009
+    M5              932484        319629           34.28%             2 /  2 / 176
+    M6             1091121        515111           47.21%            27 /  2 / 71256
+    M7             1775148        112222            6.32%             2 /  5 / 776
+    Total          6784110       2457442           36.22%            82 / 14 / 271559
+    [INFO GRT-0018] Total wirelength: 1586524 um
+
 What follows: the spine's routing demand has to come down as well as its capacity go up. The candidates are the
 return FIFOs' 8,192 flops, the 24,000 repair buffers that r14 added after the
 tree, and the clock and scan nets, whose share of the demand this probe did not separate.
