@@ -1,8 +1,8 @@
 Run r14: the top past its clock tree, stopped in global routing
 ===============================================================
 
-The top (RTL of commit d03ef27, as on main) went through floorplan, placement and scan stitching with ``make`` at
-eight threads on the flow of commit a8bb786, and through the clock tree on the flow of commit d3f544c. The bank is
+The top (RTL of commit d03ef27, as on main) went through floorplan and placement with ``make`` at eight threads on
+the flow of commit a8bb786, and through scan stitching and the clock tree on the flow of commit d3f544c. The bank is
 timed by the views of run r12's routed bank, written again one corner a session before the clock tree.
 
 Placement
