@@ -60,6 +60,20 @@ almost all of it is on the horizontal layers; after the tree r14's probe read 59
     Total          6784110       2457442           36.22%            82 / 14 / 271559
     [INFO GRT-0018] Total wirelength: 1586524 um
 
+We also ran the flow's own timing-driven placement (``flow/place.tcl``) on the 60 um spine and 42 um columns. Global
+placement converged at iteration 712, as in r14, and legalization moved cells 1.0 um on average and up to 177.1 um.
+Timed alone at the legal placement, before setup repair::
+
+    worst slack max -2028.3
+    tns max -902304.0
+    worst slack min -16.1
+    END u_ahb_core.returned[26]$_DFF_P_/D -2028.3
+
+r14 read -1,209.7 ps (``response_data[10]``) at the same point. The wider outline adds distance to the paths that
+already cross the die, here the AHB core's engine words from both edge columns. The rest of that placement, its
+global-route probe and every later stage were not run before the session ended.
+
 What follows: the spine's routing demand has to come down as well as its capacity go up. The candidates are the
 return FIFOs' 8,192 flops, the 24,000 repair buffers that r14 added after the
-tree, and the clock and scan nets, whose share of the demand this probe did not separate.
+tree, and the clock and scan nets, whose share of the demand this probe did not separate. A larger outline alone
+also costs timing, so the die crossings need registers in the RTL whatever the outline.
