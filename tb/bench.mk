@@ -15,7 +15,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module burin_bm_tb \
-	  -j 4 --threads 1 --Mdir $(BENCH_DIR)/obj -o burin_bm_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  -j $(THREADS) --threads 1 --Mdir $(BENCH_DIR)/obj -o burin_bm_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # Verilator's own report after $finish starts with "- " and is not part of the verdict.
