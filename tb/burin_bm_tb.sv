@@ -20,6 +20,7 @@ module burin_bm_tb;
   localparam logic [11:0] QUEUE_LEVEL_ADDR = 12'h410;
 
   localparam int MAX_BEATS = 128;
+  localparam int DROP_RING = 31;  // quota 0 where a test needs drops
 
   // Loop bounds are variables to keep the simulator from unrolling the loops around every call.
   int rings = 32;
@@ -1166,6 +1167,29 @@ module burin_bm_tb;
     drain();
     for (int p = 0; p < directions; p++) for (int i = 0; i < 300; i++) queue_packet(p, i % 32, i % 2 + 1, i % 32);
     drain();
+    check_registers(1'b0);
+
+    // Dropped packets between admitted ones change the order in which a writer takes its buffers, so a long packet
+    // can start with two buffers of one bank. Its link reads then reach that bank back to back and wait behind the
+    // other reader's. A lead-in of 0 to 3 short packets moves the pattern across the banks.
+    write_quota(0, DROP_RING, 0);
+    write_quota(1, DROP_RING, 0);
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int i = 0; i < offset; i++) queue_packet(0, 5, 1, 0);
+      for (int i = 0; i < 60; i++) begin
+        queue_packet(0, i % 31, 1, i % 32);
+        queue_packet(0, DROP_RING, 1, 0);
+        queue_packet(0, (i + 7) % 31, 17, i % 32);
+        queue_packet(0, DROP_RING, 1, 0);
+        queue_packet(0, DROP_RING, 1, 0);
+      end
+      for (int i = 0; i < 100; i++) begin
+        queue_packet(1, DROP_RING, 1, 0);
+        queue_packet(1, DROP_RING, 1, 0);
+        queue_packet(1, i % 31, 17, i % 32);
+      end
+      drain();
+    end
     check_registers();
   endtask
 
