@@ -48,7 +48,7 @@ interface* now give.
        ahead of the old write still waiting in the other write queue.
      - high
      - Free hold. A freed index enters the free FIFO only when no write-queue entry has its row.
-     - ``model/murphi/bank_pipeline.m``, bench run freehold
+     - ``model/murphi/bank_pipeline.m``, bank bench (the top's ports cannot reach a forward, see S8)
    * - R6
      - After ``hresetn`` alone the core side saw a request toggle and repeated the last access. After ``rst_n`` alone
        an access in flight ended OKAY without being done.
@@ -103,7 +103,7 @@ interface* now give.
      - high
      - Free credits per reader and bank (``FREE_CREDITS`` = 2), returned when the index enters the free FIFO. A
        reader without a credit stops draining that bank's return FIFO.
-     - bench run freehold, ``model/murphi/bank_pipeline.m``
+     - ``model/murphi/bank_pipeline.m``, bank bench (the free hold is not reached from the top's ports, see S8)
    * - S2
      - The top's IR analysis left out the current of the four banks (80 mW of bank macros plus their cells), so both
        levels could pass while their sum exceeds 3%.
@@ -149,12 +149,19 @@ interface* now give.
        (the hold never binds there, the cycle counts are unchanged)
    * - S8
      - A probe of the top-level bench found that no read met a queued write and no free was held by the free hold
-       over all twelve runs. The allocator spreads each packet over the four banks and the read credits keep a read
-       behind its write, so these paths cannot be reached from the block's ports.
+       over all twelve runs. A write waits only while reads take its half, and a read of its data reaches the bank
+       at least 8 cycles after the write was queued, so a forward needs a write held 9 cycles. The allocator gives
+       each writer its buffers from the banks in turn, with at most four indices of one bank at the top, so no half
+       sees enough accesses in a row. In exploratory runs with a probe, traffic shaped at the ports (one-beat
+       packets on every port, every other packet dropped for quota, ready stalls, one direction holding the pool)
+       held a write at most 8 cycles. The free hold needs a forwarded read, so it is not reached either. The fourth
+       entry of a bank read queue is never filled: a reader has at most ``QUEUE_DEPTH`` reads at a bank, and the
+       read at the head loses the round robin at most once, so it has left before the fourth arrives.
      - low
      - The bank level's own bench drives the pins directly and checks forwarding, the free hold and contention
-       cycle by cycle.
-     - bank bench (mutants 27 of 30 at the bank level), run r03
+       cycle by cycle. At the top, bench run raw drops packets between admitted ones, so a long packet starts with
+       two buffers of one bank and its link reads wait two deep behind the other reader's.
+     - bank bench (mutants 27 of 30 at the bank level), run r03, bench run raw
    * - S9
      - The top's first global route overflowed along the whole spine and over the banks' lower edge (596,664 in a
        five-iteration probe). The spine was sized for the plan's top and a 1,300-bit bus. The top synthesized at
