@@ -23,7 +23,7 @@ and `signoff/pending`.
 | No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`, commit d03ef27) | r05 |
 | Coverage, lines and branches | 90% | passes at the top (commit d03ef27, in CI from now on) | r05 |
 | Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
-| Mutants, top level | 26 of 30, 14 of 20 | 24 of 30, control passes (open, commit d03ef27) | r05 |
+| Mutants, top level | 26 of 30, 14 of 20 | 25 of 30, control 18 of 20 (open; the survivors are out of reach of the top's ports, design review S8) | sign-off function run on commit c335f7e |
 | Cells, all levels | about 112,000 | 128,114 at synthesis (16,422 a bank, 62,426 top), `QUEUE_DEPTH` 4 | r01, r05 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
