@@ -4,24 +4,6 @@ set scan_chains {clk {16 17 18 19} hclk {20}}
 set scan_strip_height 5.4
 set sync_first_stage {*u_*sync*.stage1*}
 
-# LEGALIZATION
-# The top's spine and columns fill up locally, so cells may move up to 2000 by 400 um (DPL-0036 at 500 sites).
-set legalize_options {-max_displacement {2000 400}}
-
-# The legalizer's time grows with its range whether or not a cell needs it. After 13,469 buffers on r13's stitched
-# top it took 172 s at its default range and had not finished after 15 minutes at the wide one, so the wide range
-# is used only when the default range fails.
-if {[info commands detailed_placement_wide] eq ""} {
-    rename detailed_placement detailed_placement_wide
-}
-proc detailed_placement {args} {
-    if {$args eq $::legalize_options} {
-        if {![catch {detailed_placement_wide}]} return
-        puts "legalization: default range failed, widening to $args"
-    }
-    detailed_placement_wide {*}$args
-}
-
 # CLOCK TREE
 set clock_wire_layer M7
 set clock_root_buffer BUFx12f_ASAP7_75t_L

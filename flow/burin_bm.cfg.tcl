@@ -11,8 +11,11 @@ set synth_blackboxes {bm_bank}
 
 # FLOORPLAN
 set core_margin 1.08
-set spine_height 39.96
-set column_width 26.0
+# The spine and columns leave about 60,000 um2 for the top's 13,000 um2 of cells, since at 25,000 um2 (39.96 and 26 um)
+# global routing overflowed along the spine (runs r14 and r17). The spine is a whole number of rows (296), or the
+# banks' lower edge cuts a row and its end cells fail the placement check (run r18).
+set spine_height 79.92
+set column_width 58.0
 set bank_channel 10.0
 set macro_halo 1.0
 set target_utilization 0.0
@@ -24,12 +27,33 @@ set strap_pitch 5.4
 
 # PLACEMENT
 set scan_chains_stitched 0
-set place_density 0.70
+set place_density 0.55
 # Kept repairs during timing-driven placement grew the cells by 5.6% at 63% overflow, and the placer then diverged at
-# 16% and reverted to 23% (run r05). Here the placer's repairs stay virtual and its steps are shorter.
-set place_global_options {-keep_resize_below_overflow 0 -max_phi_coef 1.03}
+# 16% and reverted to 23% (run r05). Here the placer's repairs stay virtual and its steps are shorter. The placer
+# also spreads cells where its own congestion estimate runs high.
+set place_global_options {-keep_resize_below_overflow 0 -max_phi_coef 1.03 -routability_driven}
 # Setup repair works on the worst endpoint only, because the first full pass to GDS must end within hours.
 set setup_repair_tns 0
+
+# LEGALIZATION
+# The top's spine and columns fill up locally, so cells may move up to 2000 by 400 um (DPL-0036 at 500 sites).
+set legalize_options {-max_displacement {2000 400}}
+
+# The legalizer's time grows with its range whether or not a cell needs it. After 13,469 buffers on r13's stitched
+# top it took 172 s at its default range and had not finished after 15 minutes at the wide one, and on the 80 um
+# spine the first legalization after placement ran for 35 minutes (run r18), so the wide range is used only when the
+# default range fails. The placement script asks for the same range, so it goes through this too.
+# Synthesis reads this file too, and has no legalizer.
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_wide] eq ""} {
+    rename detailed_placement detailed_placement_wide
+    proc detailed_placement {args} {
+        if {$args eq $::legalize_options} {
+            if {![catch {detailed_placement_wide}]} return
+            puts "legalization: default range failed, widening to $args"
+        }
+        detailed_placement_wide {*}$args
+    }
+}
 
 # FLOORPLAN CHECK
 set pin_sides {dmaw_* west dmar_* west lnrx_* east lntx_* east * south}

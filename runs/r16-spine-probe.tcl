@@ -1,6 +1,7 @@
 # Run r16: judges a floor plan of the top by its global-route overflow soon after placement, without clock tree.
 # Usage: openroad -exit runs/r16-spine-probe.tcl, with LEVEL=burin_bm, BUILD_DIR and THREADS set as for a flow stage,
-# on the 2_pdn.odb of that folder, or with PROBE_FROM=3_place on the flow's own placement.
+# on the 2_pdn.odb of that folder, or with PROBE_FROM=3_place on the flow's own placement. PROBE_PLACE_OPTIONS adds
+# options to the global placement and PROBE_DENSITY replaces its target density (run r17).
 source flow/load.tcl
 source flow/$level.backend.cfg.tcl
 set placed [expr {[info exists ::env(PROBE_FROM)] && $::env(PROBE_FROM) eq "3_place"}]
@@ -11,11 +12,16 @@ set_dont_use $dont_use_cells
 
 # PLACEMENT
 # Wirelength-driven only, which is faster and enough to compare floor plans.
+if {[info exists ::env(PROBE_DENSITY)]} {
+    set place_density $::env(PROBE_DENSITY)
+}
+set probe_options [expr {[info exists ::env(PROBE_PLACE_OPTIONS)] ? $::env(PROBE_PLACE_OPTIONS) : {}}]
 if {!$placed} {
-    global_placement -density $place_density -pad_left 1 -pad_right 1
+    global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$probe_options
     estimate_parasitics -placement
     repair_design -max_wire_length $max_wire_length
     detailed_placement {*}$legalize_options
+    write_db $out_dir/probe_place.odb
 }
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
