@@ -167,9 +167,11 @@ interface* now give.
        five-iteration probe). The spine was sized for the plan's top and a 1,300-bit bus. The top synthesized at
        twice the plan's size (62,000 cells), and repair after the clock tree added about 24,000 buffers.
      - high
-     - None yet. A 60 um spine at the same 1.61:1 outline cut the overflow that the router listed by about 40%,
-       but did not clear it, so the spine's demand must come down as well.
-     - top global route, runs r14 and r16 (open)
+     - The cells had 25,241 um2 of free core, 52% full before the tree. The spine is now 79.92 um and the columns
+       58 um (1.61:1, about 59,900 um2 free), and the placer runs in its routability mode. Before the tree a
+       five-iteration global route then left 5,147 of overflow against 271,559. The wider die makes the die crossings
+       slower (run r18).
+     - top global route, runs r14, r16, r17 and r18 (open until the route after the tree is clean)
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

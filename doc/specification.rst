@@ -376,7 +376,10 @@ flops each map to a cell with only an inverted output and cost an inverter, and 
 The bank's height is fixed by the two stacks and the band at 205.26 um, rounded to 768 rows (207.36 um). At 52% of
 cells, taps and macros over the core its width is 78.30 um, which leaves a column of 44.86 um (run r02, 51.9% at the
 floorplan). The planned sizes are now 16,500 cells a bank, 62,000 at the top and a bank core of 78.30 by 207.36 um.
-The top's spine was raised to 39.96 um and its columns to 26 um to legalize the larger top (run r04).
+The top's spine was raised to 39.96 um and its columns to 26 um to legalize the larger top (run r04). That left
+25,241 um2 of free core to 13,001 um2 of placed cells (52%, and about 63% after the clock tree), and global routing
+overflowed along the spine (run r14). The spine is now 79.92 um (296 rows) and the columns 58 um, which leaves about
+59,900 um2, so the cells take 22% of it at placement (runs r17 and r18).
 
 Die outline
 ~~~~~~~~~~~
@@ -398,16 +401,18 @@ Both outlines follow from the sizes above and a core margin of 1.08 um (four row
      - width from 52% utilization of the first synthesis, height from two macros, the band and one gap of four
        rows between the stacked macros
    * - ``burin_bm``
-     - 403.87 by 250.56
-     - 406.03 by 252.72
-     - 102,611
-     - four banks, three 10 um channels and two 26 um columns across; a bank and the 39.96 um spine up, 1.61:1
+     - 467.86 by 290.52
+     - 470.02 by 292.68
+     - 137,564
+     - four banks, three 10 um channels and two 58 um columns across; the 79.92 um spine (296 rows), a bank and its
+       1 um halo up, rounded to whole rows, 1.61:1
 
 The die areas can be added to the limits as goals on ``die_area_um2``, one for each level. The bank's outline has
-been through a sign-off run (run r12). The top's has not: its first global route overflowed along the spine and over
-the banks' lower edge (run r14), and a 60 um spine with 42 um columns (435.89 by 270.54 um of core, still 1.61:1)
-cut the listed overflow by about 40% without clearing it (run r16). The top's outline is therefore not final, and
-RTL freeze waits for a top that routes.
+been through a sign-off run (run r12). The top's has not. Its first global route overflowed along the 39.96 um spine
+(run r14). On the 80 um spine, with the placer's routability mode, a five-iteration global route before the clock
+tree left an overflow of 5,147 against r14's 271,559 (run r18), but the wider die made the die crossings slower
+(at the start of setup repair, WNS -2,760 ps against r14's -1,210 ps). The top's outline is therefore not final, and RTL freeze
+waits for a top that routes and meets timing.
 
 Power
 -----

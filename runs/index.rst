@@ -178,3 +178,13 @@ detailed routing.
      - not run
      - 57% to 77% at floorplan
      - ``r16-spine-probe.rst``
+   * - r17
+     - ``burin_bm``
+     - placement and global-route probe, 80 um spine, routability mode
+     - not timed (wirelength-driven)
+     -
+     - not timed
+     - 82,882 (probe, no clock tree)
+     - not run
+     - 22% of the free core at placement
+     - ``r17-routability-probe.rst``
