@@ -169,7 +169,8 @@ interface* now give.
      - high
      - The cells had 25,241 um2 of free core, 52% full before the tree. The spine is now 79.92 um and the columns
        58 um (1.61:1, about 59,900 um2 free), and the placer runs in its routability mode. Before the tree a
-       five-iteration global route then left 5,147 of overflow against 271,559. The wider die makes the die crossings
+       five-iteration global route then left 5,147 of overflow against 271,559, but after it 321,818 against
+       596,664, so the tree stage's demand is still open. The wider die makes the die crossings
        slower (run r18).
      - top global route, runs r14, r16, r17 and r18 (open until the route after the tree is clean)
 

@@ -410,9 +410,9 @@ Both outlines follow from the sizes above and a core margin of 1.08 um (four row
 The die areas can be added to the limits as goals on ``die_area_um2``, one for each level. The bank's outline has
 been through a sign-off run (run r12). The top's has not. Its first global route overflowed along the 39.96 um spine
 (run r14). On the 80 um spine, with the placer's routability mode, a five-iteration global route before the clock
-tree left an overflow of 5,147 against r14's 271,559 (run r18), but the wider die made the die crossings slower
-(at the start of setup repair, WNS -2,760 ps against r14's -1,210 ps). The top's outline is therefore not final, and RTL freeze
-waits for a top that routes and meets timing.
+tree left an overflow of 5,147 against r14's 271,559 (run r18). After the tree the same probe still read 321,818,
+and the wider die made the die crossings slower (at the start of setup repair, WNS -2,760 ps against r14's
+-1,210 ps). The top's outline is therefore not final, and RTL freeze waits for a top that routes and meets timing.
 
 Power
 -----

@@ -188,3 +188,13 @@ detailed routing.
      - not run
      - 22% of the free core at placement
      - ``r17-routability-probe.rst``
+   * - r18
+     - ``burin_bm``
+     - placement on the 79.92 um spine; clock tree and global-route probes on the 80 um spine (scratch)
+     - -2,524.0 (placed)
+     - -1,449,724 (placed)
+     - -84.5 (FF, after the tree)
+     - 5,147 before the tree, 321,818 after it (probes)
+     - not run
+     - 80,799 um2, 59%
+     - ``r18-top-wide-spine.rst``

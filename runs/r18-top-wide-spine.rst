@@ -30,8 +30,20 @@ The second attempt then failed the placement check::
     [ERROR DPL-0033] detailed placement checks failed.
 
 An 80 um spine is 296.3 rows of 0.27 um, so the banks' lower edge cut row 296 and left its end cells partly under
-the banks. The spine is now 79.92 um, 296 whole rows. The third attempt, on that floorplan, is the flow's placement
-for this commit.
+the banks. The spine is now 79.92 um, 296 whole rows, and the die is unchanged (the core's height is rounded up to
+whole rows either way). The third attempt, on that floorplan, is the flow's placement for this commit. It took 79.5
+minutes. Both of its legalizations failed at the default range on two or three long-wire buffers (``DPL-0036``) and
+passed at the wide range. Its final report::
+
+    worst slack max -2524.0
+    tns max -1449723.5
+    worst slack min -16.1
+    Design area 80799 um^2 59% utilization.
+    threshold voltage cells: L 71060 R 4640 SL 1236
+
+Setup repair on the worst endpoint took it from -2,668.6 to -1,772.6 ps, and the second legalization and repair
+left -2,524.0 ps. The picture is ``runs/burin_bm_place_r18.png``: the cells gather in the spine's upper half under
+the banks' pins and in the columns, and the spine's lower half stays mostly free.
 
 Timing at the legal placement
 -----------------------------
@@ -142,8 +154,71 @@ second attempt's legal placement, against the same probe on r14's placement:
 The total wirelength was 2,233,294 um against 1,586,524 um. The overflow left after five iterations is 2% of r14's.
 This probe has no clock tree and no hold buffers, which more than doubled r14's overflow.
 
-Not run in the flow
--------------------
+What follows
+------------
 
-The third attempt's placement, its stitching, clock tree and global route in the flow are not part of this record
-unless listed in the section below. Detailed routing was not started, since setup misses by more than 1.8 ns.
+* Hold each unit in one place. Run r15's regions (``runs/r15-top-regions.patch``) derive their boxes from the old
+  26 um columns and the column macros' place; applied to this floorplan in a scratch folder they gave inverted and
+  negative boxes (``output_dmar box: 1.08 203.58 -10.80 291.60``), so they must be derived again before a trial.
+  The free area that r15 lacked is now there.
+* Register the ring counters' increments and decrements at the counters, so that each crossing has a cycle of its
+  own, and keep the AHB core's engine and status words from being pulled to the edges.
+
+Clock tree and global route in a scratch folder
+-----------------------------------------------
+
+To see what the tree stage adds on the wider spine, the second attempt's legal placement (the 80 um spine, before
+its second repair, with the ten end cells of row 296 removed) went through ``flow/stitch.tcl``, ``flow/cts.tcl`` and
+``flow/grt.tcl`` in a scratch folder at six threads, outside ``make``. Stitching gave the same five top chains as r14
+(4,769 to 4,770 flops on ``clk``, 66 on ``hclk``). The tree stage took 26 minutes::
+
+    cts: u_bank3/clk clocked at 203.5 ps, aimed at 182.9 ps
+    [INFO RSZ-0038] Inserted 15410 buffers in 7377 nets.
+    [INFO RSZ-0046] Found 11739 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11712 hold buffers.
+    worst slack max SS -2047.2
+    worst slack min SS -73.0
+    worst slack min FF -84.5
+    cts: register clock arrival late min 133.8 mean 458.6 max 522.2 ps, skew 388.4 ps
+    Design area 84682 um^2 62% utilization.
+
+In r14's tree, 10,218 of the 12,865 hold buffers drove a scan flop's ``SI`` pin. A chain link is a bare ``QN`` to
+``SI`` wire, and the flop's clock-to-output at FF (about 27 ps) barely covers the 10 ps hold uncertainty, the 5 ps
+margin and ``SI``'s own hold (up to 12 ps), so any skew between two neighbours in a chain costs a buffer. Ordering
+the chains by clock leaf should save most of them, but that has not been tried.
+
+The flow's global route (50 congestion iterations) had done 7 iterations in 18 minutes when it was stopped, to make
+room for the same probe as r14's on this clock tree (clock nets without their non-default rule, five iterations).
+It took 13.7 minutes of routing::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1480998        665006           44.90%            10 /  2 / 36704
+    M3             2477957       1235476           49.86%             2 / 20 / 80619
+    M4             1898460        792796           41.76%            14 /  1 / 50007
+    M5             1825185        731659           40.09%             2 / 11 / 39335
+    M6             1658376        589344           35.54%            15 /  1 / 62935
+    M7             2379866        573721           24.11%             2 / 10 / 52218
+    Total         11720842       4588002           39.14%            45 / 45 / 321818
+    [INFO GRT-0018] Total wirelength: 3007278 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Five-iteration probe
+     - r14, 39.96 um spine
+     - r18, 80 um spine
+   * - before the tree
+     - 271,559 (1.59 m)
+     - 5,147 (2.23 m)
+   * - after the tree
+     - 596,664 (2.24 m)
+     - 321,818 (3.01 m)
+
+The wider spine removed the placement's own overflow, but the tree stage still adds about 300,000 in both runs, and
+0.77 m of wire here. Half of it is now on the vertical layers (M3, M5, M7), which r14's placement had left almost
+free. The stage adds the clock tree (2,283 clock nets, routed on M6 and M7 only), 15,410 long-wire buffers and
+11,712 hold buffers. We have not yet split that demand by driver as r14 did, so the cause is open. The candidates
+are the clock nets' layer range (every clock net, leaf nets included, is routed on M6 and M7 only), the hold buffers
+on the scan links and the long-wire buffers.
+
+Detailed routing was not started, since the global route does not converge and setup misses by about 2 ns.

@@ -9,9 +9,10 @@ gives access to per-ring quotas and counters.
 ![Routed bank, run r12](runs/bm_bank_final_r12.png)
 
 The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run signoff/bm_bank.toml` gives SIGNOFF
-PASS on its GDS (run r12). The top has a clock tree on the current RTL (run r14), but misses timing by 1.07 ns after
-placement and its global route overflows along the spine, so it has no route, GDS or sign-off run yet. See the table
-and `signoff/pending`.
+PASS on its GDS (run r12), and `make` rebuilds the same database from the current scripts. The top's spine was
+widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The clock-tree stage
+still adds an overflow of about 300,000, and the top misses setup by about 2.5 ns after placement, because the wider
+die lengthens the paths that cross it. It has no detailed route, GDS or sign-off run yet. See the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -27,17 +28,17 @@ and `signoff/pending`.
 | Cells, all levels | about 112,000 | 128,114 at synthesis (16,422 a bank, 62,426 top), `QUEUE_DEPTH` 4 | r01, r05 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -1,072 ps, TNS -633 ns (open); r04's -437 ps came from RTL of 039e594 | r14 |
-| Top clock tree, hold after repair | 0 or better | -75.6 ps on the link input registers, TNS -43.5 ns (open) | r14 |
+| Top placed setup slack at SS | about -47 ps or better | -2,524 ps, TNS -1,450 ns on the 79.92 um spine (open); r14 read -1,072 ps on the 39.96 um spine | r18 |
+| Top clock tree, hold after repair | 0 or better | -84.5 ps at FF after 11,712 hold buffers (a scratch tree on the 80 um spine, open); r14 read -75.6 ps | r18 |
 | Top scan chains (flush of the stitched netlist) | every chain | 21 chains, 33,491 flops, PASS | r14 |
-| Top global route overflow | none | 596,664 in a five-iteration probe, spine and banks' lower edge; a 60 um spine cuts the listed overflow by about 40% (open) | r14, r16 |
+| Top global route overflow | none | five-iteration probes on the 80 um spine: 5,147 before the tree and 321,818 after it, against r14's 271,559 and 596,664; the flow's 50-iteration route has not finished (open) | r14, r18 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
 | SLVT share | at most 25% of cells | 1.6% in the routed bank, 1.4% in the placed top | r12, r14 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (flow of commit 4c015d7) | r12 |
-| Top routing, GDS and sign-off run | per the limits | not run: global routing did not converge | r14 |
+| Top routing, GDS and sign-off run | per the limits | not run: setup misses by about 2.5 ns, and the route after the tree has not converged | r18 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
