@@ -155,7 +155,7 @@ received (0 on the other beats). A packet ended at 128 beats leaves with ``eop``
 decremented two cycles after the last beat of each buffer is sent. The buffer itself returns to its bank's free list when that
 beat leaves the bank's return FIFO for the output stage, so while an output is stalled ``FREE_COUNT`` can run up to
 four beats ahead of the port. The ring's packets queued count is decremented
-when the read engine takes the packet from the descriptor queue, before its first beat is sent.
+two cycles after the read engine takes the packet from the descriptor queue, before its first beat is sent.
 
 Ports in reset
 ~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ module bm_ahb_core
   logic        held_write;
   logic [31:0] held_wdata;
   logic        request_new;
-  logic        request_settled;    // held for a cycle, so the status read below is registered
+  logic [1:0]  request_settled;    // held for two cycles, so the status read below is registered twice
   logic [31:0] direct_registered;
   logic [4:0]  region;
   logic        direction;
@@ -51,6 +51,8 @@ module bm_ahb_core
   logic        engine_busy;
   logic [1:0]  field;
   logic [31:0] direct_data;
+  logic [1:0]       done_registered;
+  logic [1:0][45:0] word_registered;
   ring_state_t returned;
   logic        engine_returned;    // the engine's word is in returned
 
@@ -74,7 +76,7 @@ module bm_ahb_core
 
   // Quotas are read and written through the engine; admitted and dropped counts are only read.
   assign through_engine = (region <= REGION_LAST_ENGINE) & (!held_write | (region <= 5'd1));
-  assign request_new = request_held & request_settled & core_ready & !engine_busy;
+  assign request_new = request_held & request_settled[1] & core_ready & !engine_busy;
 
   // CAPTURE
   // The request fields come from the hclk domain and are held steady until acknowledged. They are
@@ -112,13 +114,13 @@ module bm_ahb_core
   end
 
   // STATUS READ
-  // The usage counters, free counts and queue levels lie across the die, so their selected word is registered
-  // before it is served. An access waits one more cycle for it.
+  // The usage counters, free counts and queue levels lie across the die. The counters register their selected
+  // count at their own place and this block registers the selected word again, so an access waits two more cycles.
   always_ff @(posedge clk) begin
     if (!reset_n)
-      request_settled <= 1'b0;
+      request_settled <= '0;
     else
-      request_settled <= request_held;
+      request_settled <= {request_settled[0] & request_held, request_held};
   end
 
   always_ff @(posedge clk) begin
@@ -127,18 +129,26 @@ module bm_ahb_core
   end
 
   // ENGINE WORD
-  // The two write engines sit at opposite edges of the die, so their word is registered here before a field is
-  // selected from it.
+  // The two write engines sit at opposite edges of the die. Each engine's word is registered on its own before
+  // one is chosen by direction, and the chosen word is registered again before a field is selected from it.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      done_registered <= '0;
+    else
+      done_registered <= access_done;
+    word_registered <= access_word;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       engine_returned <= 1'b0;
     else
-      engine_returned <= engine_busy & access_done[direction] & !engine_returned;
+      engine_returned <= engine_busy & done_registered[direction] & !engine_returned;
   end
 
   always_ff @(posedge clk) begin
-    if (engine_busy && access_done[direction])
-      returned <= ring_state_t'(access_word[direction]);
+    if (engine_busy && done_registered[direction])
+      returned <= ring_state_t'(word_registered[direction]);
   end
 
   // SERVE

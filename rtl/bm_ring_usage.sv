@@ -27,38 +27,42 @@ module bm_ring_usage
 
   wire  [10:0]            in_use [RINGS];
   wire  [7:0]             queued [RINGS];
-  logic [10:0]            in_use_up;
-  logic [10:0]            in_use_down;
-  logic [7:0]             queued_up;
-  logic [7:0]             queued_down;
   logic [RINGS-1:0]       in_use_gated_clk;
   logic [RINGS-1:0]       queued_gated_clk;
   logic                   decrement_sent;
   logic [4:0]             decrement_sent_ring;
   logic                   decrement_pending;
   logic [4:0]             decrement_ring;
+  logic                   queued_sent;
+  logic [4:0]             queued_sent_ring;
+  logic                   queued_pending;
+  logic [4:0]             queued_pending_ring;
   logic [10:0]            lookahead_count;
   logic                   lookahead_increment;
 
-  // The reader's decrement comes from the output stage at the opposite edge of the die. It passes two registers and
-  // is applied two cycles later, so that one cycle carries the wire across the die and the next the decode into the
-  // 32 counters.
+  // The reader's decrements come from the opposite edge of the die. Each passes two registers and is applied two
+  // cycles later, so that one cycle carries the wire across the die and the next the decode into the 32 counters.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       decrement_sent <= 1'b0;
       decrement_pending <= 1'b0;
+      queued_sent <= 1'b0;
+      queued_pending <= 1'b0;
     end else begin
       decrement_sent <= in_use_decrement;
       decrement_pending <= decrement_sent;
+      queued_sent <= queued_decrement;
+      queued_pending <= queued_sent;
     end
   end
 
   always_ff @(posedge clk) begin
     decrement_sent_ring <= in_use_decrement_ring;
     decrement_ring <= decrement_sent_ring;
+    queued_sent_ring <= queued_decrement_ring;
+    queued_pending_ring <= queued_sent_ring;
   end
 
-  // One ring goes up and one goes down in a cycle. A ring hit by both keeps its count.
   // ADMISSION LOOKAHEAD
   // The count for the next beat's ring is read a cycle early and corrected by that cycle's own update, so the
   // admission compare starts from registers and not from the 32-way select.
@@ -68,11 +72,10 @@ module bm_ring_usage
   end
 
   assign admission_in_use = lookahead_count + 11'(lookahead_increment);
-  assign in_use_up = admission_in_use + 11'd1;
-  assign in_use_down = in_use[decrement_ring] - 11'd1;
-  assign queued_up = queued[increment_ring] + 8'd1;
-  assign queued_down = queued[queued_decrement_ring] - 8'd1;
 
+  // COUNTERS
+  // Each counter steps by one on its own, so that no shared adder ties the counters to the writer's compare.
+  // A ring hit by both an increment and a decrement keeps its count.
   for (genvar r = 0; r < RINGS; r++) begin : g_ring
     logic in_use_hit_up;
     logic in_use_hit_down;
@@ -84,7 +87,7 @@ module bm_ring_usage
     assign in_use_hit_up = in_use_increment & (increment_ring == 5'(r));
     assign in_use_hit_down = decrement_pending & (decrement_ring == 5'(r));
     assign queued_hit_up = queued_increment & (increment_ring == 5'(r));
-    assign queued_hit_down = queued_decrement & (queued_decrement_ring == 5'(r));
+    assign queued_hit_down = queued_pending & (queued_pending_ring == 5'(r));
 
     // The gates open in reset so that the counts see their synchronous reset.
     bm_clock_gate u_in_use_gate (
@@ -105,30 +108,34 @@ module bm_ring_usage
       if (!reset_n)
         in_use_count <= '0;
       else
-        in_use_count <= in_use_hit_up ? in_use_up : in_use_down;
+        in_use_count <= in_use_hit_up ? in_use_count + 11'd1 : in_use_count - 11'd1;
     end
 
     always_ff @(posedge queued_gated_clk[r]) begin
       if (!reset_n)
         queued_count <= '0;
       else
-        queued_count <= queued_hit_up ? queued_up : queued_down;
+        queued_count <= queued_hit_up ? queued_count + 8'd1 : queued_count - 8'd1;
     end
 
     assign in_use[r] = in_use_count;
     assign queued[r] = queued_count;
   end
 
-  assign status_in_use = in_use[status_ring];
-  assign status_queued = queued[status_ring];
+  // STATUS
+  // The selected counts are registered here, before they travel to the register block.
+  always_ff @(posedge clk) begin
+    status_in_use <= in_use[status_ring];
+    status_queued <= queued[status_ring];
+  end
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(decrement_pending && (in_use[decrement_ring] == 11'd0)
                 && !(in_use_increment && (increment_ring == decrement_ring))))
         else $error("buffers in use below zero");
-      assert (!(queued_decrement && (queued[queued_decrement_ring] == 8'd0)
-                && !(queued_increment && (increment_ring == queued_decrement_ring))))
+      assert (!(queued_pending && (queued[queued_pending_ring] == 8'd0)
+                && !(queued_increment && (increment_ring == queued_pending_ring))))
         else $error("packets queued below zero");
     end
   end
