@@ -260,9 +260,17 @@ The two clocks are asynchronous. The only crossings are these:
 * the two resets, each asserted asynchronously and released through a reset synchronizer (``bm_reset_sync``) in its
   own domain, and also synchronized the same way into the other domain.
 
-ASAP7's scan flops have no reset pin. The reset synchronizers are the only flops with an asynchronous reset. Every
-other control register uses a synchronous reset from its domain's synchronizer, and wide data registers have none.
-The bank gets the top's synchronized core reset through a spine register as an ordinary input.
+ASAP7's scan flops have no reset pin. The reset synchronizers are the only flops with an asynchronous reset, apart
+from the core reset's distribution registers below. Every other control register uses a synchronous reset from its
+domain's synchronizer, and wide data registers have none. The bank gets the top's synchronized core reset through a
+spine register as an ordinary input.
+
+The core reset's synchronizer sits in the middle of the spine, and its units lie across the whole die, up to the
+port pins at both edges. Each unit therefore takes the reset from a distribution register of its own
+(``bm_reset_stage``, eighteen in all), which is set asynchronously by ``rst_n`` and loads the synchronizer's output.
+Every unit is released in the same cycle, one after the synchronizer, and the ports still fall with ``rst_n``
+without waiting for a clock edge. Synthesis maps each register to a kit cell directly, so that the optimizer cannot
+merge the copies into one. They are not on the scan chains, like the synchronizers.
 
 Each level builds its own clock tree. The top sees a bank's clock insertion delay through the bank's Liberty view.
 

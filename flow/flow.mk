@@ -30,7 +30,7 @@ LAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PL
 LAYOUT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_BLOCKS_burin_bm := $(BUILD)/bm_bank/final.gds
 
-SYNTH_SCRIPTS := flow/synth.tcl flow/common.tcl flow/abc_delay.script flow/bm_clock_gate_map.v
+SYNTH_SCRIPTS := flow/synth.tcl flow/common.tcl flow/abc_delay.script flow/bm_clock_gate_map.v flow/bm_reset_stage_map.v
 OPENROAD_SCRIPTS := flow/load.tcl flow/common.tcl
 SDC_bm_bank := constraints/bm_bank.func.sdc constraints/bm_bank.sdc
 SDC_burin_bm := constraints/burin_bm.func.sdc constraints/burin_bm.sdc

@@ -15,15 +15,17 @@ foreach macro $macro_masters {
 }
 
 # RTL
-set blackboxes [list --blackboxed-module bm_clock_gate]
+set blackboxes [list --blackboxed-module bm_clock_gate --blackboxed-module bm_reset_stage]
 foreach module $synth_blackboxes {
     lappend blackboxes --blackboxed-module $module
 }
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$blackboxes {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# CLOCK GATE WRAPPER
+# CLOCK GATE AND RESET STAGE WRAPPERS
+# The reset stages are kit cells from here on, so that the optimizer does not merge the copies back into one.
 techmap -map flow/bm_clock_gate_map.v c:* t:bm_clock_gate %i
+techmap -map flow/bm_reset_stage_map.v c:* t:bm_reset_stage %i
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS

@@ -68,7 +68,27 @@ module burin_bm
   // RESETS
   // ---------------------------------------------------------------------------------------------
 
-  logic core_reset_n;        // rst_n in clk
+  // Copies of the core reset, one per unit
+  localparam int RESET_INPUT_DMAW  = 0;
+  localparam int RESET_INPUT_LNRX  = 1;
+  localparam int RESET_WRITE_TX    = 2;
+  localparam int RESET_WRITE_RX    = 3;
+  localparam int RESET_USAGE_TX    = 4;
+  localparam int RESET_USAGE_RX    = 5;
+  localparam int RESET_ALLOCATOR   = 6;
+  localparam int RESET_QUEUE_TX    = 7;
+  localparam int RESET_QUEUE_RX    = 8;
+  localparam int RESET_READ_DMAR   = 9;
+  localparam int RESET_OUTPUT_DMAR = 10;
+  localparam int RESET_READ_LNTX   = 11;
+  localparam int RESET_OUTPUT_LNTX = 12;
+  localparam int RESET_SPINE       = 13;   // four, one per slice
+  localparam int RESET_CENTRAL     = 17;
+  localparam int UNIT_RESETS       = 18;
+
+  logic                   core_reset_sync_n;   // rst_n in clk, at the synchronizer
+  logic [UNIT_RESETS-1:0] unit_reset_n;
+  logic core_reset_n;        // rst_n in clk, for the logic in the middle of the spine
   logic ahb_reset_n;         // hresetn in hclk
   logic core_reset_n_hclk;   // rst_n in hclk
   logic ahb_reset_n_clk;     // hresetn in clk
@@ -77,8 +97,22 @@ module burin_bm
     .clk        (clk),
     .reset_n_in (rst_n),
     .scan_mode  (scan_mode),
-    .reset_n_out(core_reset_n)
+    .reset_n_out(core_reset_sync_n)
   );
+
+  // The units lie across the whole die, so each takes the core reset from a register of its own, placed beside it.
+  // Every unit is released in the same cycle, one after the synchronizer, and asserted with rst_n itself.
+  for (genvar u = 0; u < UNIT_RESETS; u++) begin : g_unit_reset
+    bm_reset_stage u_stage (
+      .clk         (clk),
+      .reset_n_in  (rst_n),
+      .reset_n_sync(core_reset_sync_n),
+      .scan_mode   (scan_mode),
+      .reset_n_out (unit_reset_n[u])
+    );
+  end
+
+  assign core_reset_n = unit_reset_n[RESET_CENTRAL];
 
   bm_reset_sync u_ahb_reset_sync (
     .clk        (hclk),
@@ -259,7 +293,7 @@ module burin_bm
 
   bm_input_stage u_input_dmaw (
     .clk       (clk),
-    .reset_n   (core_reset_n),
+    .reset_n   (unit_reset_n[RESET_INPUT_DMAW]),
     .scan_en   (scan_en),
     .enable    (core_ready),
     .port_valid(dmaw_valid),
@@ -280,7 +314,7 @@ module burin_bm
 
   bm_input_stage u_input_lnrx (
     .clk       (clk),
-    .reset_n   (core_reset_n),
+    .reset_n   (unit_reset_n[RESET_INPUT_LNRX]),
     .scan_en   (scan_en),
     .enable    (core_ready),
     .port_valid(lnrx_valid),
@@ -305,7 +339,7 @@ module burin_bm
 
   bm_write_engine u_write_engine_tx (
     .clk                   (clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (unit_reset_n[RESET_WRITE_TX]),
     .initialized           (initialized[0]),
     .head_valid            (head_valid[0]),
     .head_data             (head_data[0]),
@@ -353,7 +387,7 @@ module burin_bm
 
   bm_write_engine u_write_engine_rx (
     .clk                   (clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (unit_reset_n[RESET_WRITE_RX]),
     .initialized           (initialized[1]),
     .head_valid            (head_valid[1]),
     .head_data             (head_data[1]),
@@ -429,7 +463,7 @@ module burin_bm
 
   bm_ring_usage u_ring_usage_tx (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (unit_reset_n[RESET_USAGE_TX]),
     .scan_en              (scan_en),
     .in_use_increment     (in_use_increment[0]),
     .queued_increment     (queued_increment[0]),
@@ -447,7 +481,7 @@ module burin_bm
 
   bm_ring_usage u_ring_usage_rx (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (unit_reset_n[RESET_USAGE_RX]),
     .scan_en              (scan_en),
     .in_use_increment     (in_use_increment[1]),
     .queued_increment     (queued_increment[1]),
@@ -469,7 +503,7 @@ module burin_bm
 
   bm_allocator u_allocator (
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (unit_reset_n[RESET_ALLOCATOR]),
     .push_valid       (alloc_push),
     .push_index       (alloc_push_index),
     .taken            (alloc_taken),
@@ -491,7 +525,7 @@ module burin_bm
 
   bm_descriptor_queue u_desc_control_tx (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (unit_reset_n[RESET_QUEUE_TX]),
     .write_valid          (descriptor_write[0]),
     .write_descriptor     (descriptor[0]),
     .read_request         (queue_read[0]),
@@ -506,7 +540,7 @@ module burin_bm
 
   bm_descriptor_queue u_desc_control_rx (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (unit_reset_n[RESET_QUEUE_RX]),
     .write_valid          (descriptor_write[1]),
     .write_descriptor     (descriptor[1]),
     .read_request         (queue_read[1]),
@@ -551,7 +585,7 @@ module burin_bm
     .OUTPUT_DEPTH(OUTPUT_DEPTH)
   ) u_read_engine_dmar (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (unit_reset_n[RESET_READ_DMAR]),
     .scan_en           (scan_en),
     .descriptor_level  (queue_level[1]),
     .descriptor_read   (descriptor_read[0]),
@@ -588,7 +622,7 @@ module burin_bm
     .DEPTH(OUTPUT_DEPTH)
   ) u_output_dmar (
     .clk       (clk),
-    .reset_n   (core_reset_n),
+    .reset_n   (unit_reset_n[RESET_OUTPUT_DMAR]),
     .scan_en   (scan_en),
     .push      (drain_valid[0]),
     .push_data (drain_data[0]),
@@ -613,7 +647,7 @@ module burin_bm
     .OUTPUT_DEPTH(OUTPUT_DEPTH)
   ) u_read_engine_lntx (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (unit_reset_n[RESET_READ_LNTX]),
     .scan_en           (scan_en),
     .descriptor_level  (queue_level[0]),
     .descriptor_read   (descriptor_read[1]),
@@ -650,7 +684,7 @@ module burin_bm
     .DEPTH(OUTPUT_DEPTH)
   ) u_output_lntx (
     .clk       (clk),
-    .reset_n   (core_reset_n),
+    .reset_n   (unit_reset_n[RESET_OUTPUT_LNTX]),
     .scan_en   (scan_en),
     .push      (drain_valid[1]),
     .push_data (drain_data[1]),
@@ -697,7 +731,7 @@ module burin_bm
       .BANK(2'(b))
     ) u_slice (
       .clk                 (clk),
-      .reset_n             (core_reset_n),
+      .reset_n             (unit_reset_n[RESET_SPINE + b]),
       .scan_en             (scan_en),
       .write_valid         (write_valid),
       .write_bank          (write_bank),
