@@ -35,7 +35,8 @@ interface* now give.
      - high
      - Buffers in use and packets queued move to registers with separate increment and decrement. Each table is
        read and written only by its write engine, with forwarding. A buffer is freed after its last valid beat.
-     - bench runs short and ahb (these check the counters in place of a counter model)
+     - bench runs short, ahb and quota (these check the counters in place of a counter model, and quota takes every
+       ring past 64 packets queued)
    * - R4
      - The stage table put the macro's address sample and data capture in one stage, which hid a cycle and left no
        room for spine stages.

@@ -778,8 +778,9 @@ module burin_bm_tb;
 
   // REGISTER CHECKS
   // Checked when the ports are quiet: quotas, counts and buffers in use exactly, the packets queued against the
-  // order of the pending packets, and the free counts against the buffers in use.
-  task automatic check_registers(bit all_rings = 1'b1);
+  // order of the pending packets, and the free counts against the buffers in use. A nonzero selection reads only
+  // the rings that it marks.
+  task automatic check_registers(bit all_rings = 1'b1, logic [1:0][31:0] selected = '0);
     int          ids [int];
     logic [31:0] value;
     int          level [2];
@@ -794,6 +795,7 @@ module burin_bm_tb;
       for (int r = 0; r < rings; r++) begin
         used[d][r] = all_rings || quota[d][r] != 1024 || admitted[d][r] != 0 || dropped[d][r] != 0
                      || in_use[d][r] != 0 || $urandom_range(7) == 0;
+        if (selected != '0) used[d][r] = selected[d][r];
       end
     end
     for (int d = 0; d < directions; d++) begin
@@ -1109,7 +1111,7 @@ module burin_bm_tb;
   // Admission with the outputs stalled, so that the buffers in use follow the counting rule exactly.
   task automatic test_quota();
     int plan [2][8];
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     start_up();
     scramble = 1'b1;
     plan[0] = '{0, 1, 3, 1024, 5, 64, 2047, 2};
@@ -1143,6 +1145,46 @@ module burin_bm_tb;
                                                                            $urandom_range(8, 1), 0);
       settle();
       check_registers(1'b0);
+      set_sinks(1);
+      drain();
+    end
+
+    // Deep queues on single rings with the outputs stalled. Each round one ring of each direction gets 64 to 68
+    // packets and another 34 to 38, so over the 32 rounds every ring passes 32 and 64 packets queued. A third ring
+    // leads with ten packets of 4 beats, so that the packets which the read engine takes while its output is
+    // stalled come from it. The direction then holds at most 116 descriptors, within the queue's 128. The deep
+    // ring's quota is exactly its packets' buffers, so one more packet behind them is dropped.
+    for (int round = 0; round < rings; round++) begin
+      logic [1:0][31:0] selected;
+      int               buffers;
+      selected = '0;
+      buffers = round % 4 + 1;
+      set_sinks(0);
+      for (int d = 0; d < directions; d++) begin
+        int deep;
+        int shallow;
+        int lead;
+        int deep_packets;
+        int shallow_packets;
+        deep = (round + 8 * d) % 32;
+        shallow = (deep + 16) % 32;
+        lead = (deep + 8) % 32;
+        selected[d][deep] = 1'b1;
+        selected[d][shallow] = 1'b1;
+        selected[d][lead] = 1'b1;
+        deep_packets = $urandom_range(68, 64);
+        shallow_packets = $urandom_range(38, 34);
+        write_quota(d, deep, deep_packets * buffers);
+        write_quota(d, shallow, 1024);
+        write_quota(d, lead, 1024);
+        for (int i = 0; i < 10; i++) queue_packet(d, lead, 4, $urandom_range(31));
+        for (int i = 0; i < shallow_packets; i++) queue_packet(d, shallow, $urandom_range(2, 1), $urandom_range(31));
+        for (int i = 0; i < deep_packets; i++) queue_packet(d, deep, $urandom_range(2 * buffers, 2 * buffers - 1),
+                                                            $urandom_range(31));
+        queue_packet(d, deep, 1, 0);
+      end
+      settle();
+      check_registers(1'b0, selected);
       set_sinks(1);
       drain();
     end
