@@ -102,13 +102,14 @@ A ring-state table word is ``ring_state_t`` (46 bits). Each direction has its ow
 Each ring's buffers in use (11 bits) and packets queued (8 bits) are registers beside the table. The writer increments
 them and the reader decrements them on separate inputs, because the table has only one read port. Both of the
 reader's decrements pass two registers and are applied two cycles late, because the reader sits at the opposite edge
-of the die from the counters. Each counter steps by one on its own, and no adder is shared between the counters and
-the admission compare, so that the placer keeps the counters beside their writer. The count that admission compares
-is read a cycle ahead, for the ring of the beat entering the admission stage, and corrected by that cycle's own
-increment and decrement, so admission sees exactly the count that a direct read would give. A status read registers
+of the die from the counters. The writer's increments pass one register and are applied a cycle late. Each counter
+steps by one on its own, and no adder is shared between the counters and the admission compare. The count that
+admission compares is read a cycle ahead, for the ring of the beat entering the admission stage, and corrected by that
+cycle's own increment and decrement and by the increment still in its register, so admission sees exactly the count
+that the ring's buffers in use would give with every update applied. A status read registers
 the selected counts beside the counters and the selected word again in the register block, which adds two wait
-states. Each write engine's returned word is registered on its own and the chosen one again before its field is
-selected, which adds two wait states to an access through an engine. The write engines register the credit returns
+states. Each write engine's returned word is registered on its own and cleared unless that engine is done, and the OR of
+the two is registered again before its field is selected, which adds two wait states to an access through an engine. The write engines register the credit returns
 of the banks and the descriptor queue on arrival.
 
 Units

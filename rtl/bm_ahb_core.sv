@@ -129,26 +129,28 @@ module bm_ahb_core
   end
 
   // ENGINE WORD
-  // The two write engines sit at opposite edges of the die. Each engine's word is registered on its own before
-  // one is chosen by direction, and the chosen word is registered again before a field is selected from it.
+  // The two write engines sit at opposite edges of the die. Each engine's word is registered on its own, cleared
+  // unless it is done, and the two are merged by an OR rather than chosen by direction, so that no select from this
+  // block reaches out to either engine. Only the engine with the access can be done.
   always_ff @(posedge clk) begin
     if (!reset_n)
       done_registered <= '0;
     else
       done_registered <= access_done;
-    word_registered <= access_word;
+    for (int d = 0; d < 2; d++)
+      word_registered[d] <= access_done[d] ? access_word[d] : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       engine_returned <= 1'b0;
     else
-      engine_returned <= engine_busy & done_registered[direction] & !engine_returned;
+      engine_returned <= engine_busy & (|done_registered) & !engine_returned;
   end
 
   always_ff @(posedge clk) begin
-    if (engine_busy && done_registered[direction])
-      returned <= ring_state_t'(word_registered[direction]);
+    if (engine_busy && (|done_registered))
+      returned <= ring_state_t'(word_registered[0] | word_registered[1]);
   end
 
   // SERVE
@@ -190,6 +192,9 @@ module bm_ahb_core
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(access_valid[0] && access_valid[1])) else $error("two ring state accesses at once");
+      assert (!(done_registered[0] && done_registered[1])) else $error("two engines done at once");
+      assert (!(engine_busy && (|done_registered) && !done_registered[direction]))
+        else $error("an engine without the access is done");
     end
   end
 

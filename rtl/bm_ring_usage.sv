@@ -37,6 +37,9 @@ module bm_ring_usage
   logic [4:0]             queued_sent_ring;
   logic                   queued_pending;
   logic [4:0]             queued_pending_ring;
+  logic                   in_use_increment_pending;
+  logic                   queued_increment_pending;
+  logic [4:0]             increment_pending_ring;
   logic [10:0]            lookahead_count;
   logic                   lookahead_increment;
 
@@ -63,11 +66,26 @@ module bm_ring_usage
     queued_pending_ring <= queued_sent_ring;
   end
 
-  // ADMISSION LOOKAHEAD
-  // The count for the next beat's ring is read a cycle early and corrected by that cycle's own update, so the
-  // admission compare starts from registers and not from the 32-way select.
+  // The writer's increments are registered here and applied a cycle later, so that the decode into the counters
+  // starts from registers beside them.
   always_ff @(posedge clk) begin
-    lookahead_count <= in_use[admission_ring] - 11'(decrement_pending && (decrement_ring == admission_ring));
+    if (!reset_n) begin
+      in_use_increment_pending <= 1'b0;
+      queued_increment_pending <= 1'b0;
+    end else begin
+      in_use_increment_pending <= in_use_increment;
+      queued_increment_pending <= queued_increment;
+    end
+    increment_pending_ring <= increment_ring;
+  end
+
+  // ADMISSION LOOKAHEAD
+  // The count for the next beat's ring is read a cycle early and corrected by that cycle's own updates and by the
+  // increment still in its register, so the admission compare starts from registers and not from the 32-way select.
+  always_ff @(posedge clk) begin
+    lookahead_count <= in_use[admission_ring]
+                       - 11'(decrement_pending && (decrement_ring == admission_ring))
+                       + 11'(in_use_increment_pending && (increment_pending_ring == admission_ring));
     lookahead_increment <= in_use_increment && (increment_ring == admission_ring);
   end
 
@@ -84,9 +102,9 @@ module bm_ring_usage
     logic [10:0] in_use_count;
     logic [7:0]  queued_count;
 
-    assign in_use_hit_up = in_use_increment & (increment_ring == 5'(r));
+    assign in_use_hit_up = in_use_increment_pending & (increment_pending_ring == 5'(r));
     assign in_use_hit_down = decrement_pending & (decrement_ring == 5'(r));
-    assign queued_hit_up = queued_increment & (increment_ring == 5'(r));
+    assign queued_hit_up = queued_increment_pending & (increment_pending_ring == 5'(r));
     assign queued_hit_down = queued_pending & (queued_pending_ring == 5'(r));
 
     // The gates open in reset so that the counts see their synchronous reset.
@@ -132,10 +150,10 @@ module bm_ring_usage
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(decrement_pending && (in_use[decrement_ring] == 11'd0)
-                && !(in_use_increment && (increment_ring == decrement_ring))))
+                && !(in_use_increment_pending && (increment_pending_ring == decrement_ring))))
         else $error("buffers in use below zero");
       assert (!(queued_pending && (queued[queued_pending_ring] == 8'd0)
-                && !(queued_increment && (increment_ring == queued_pending_ring))))
+                && !(queued_increment_pending && (increment_pending_ring == queued_pending_ring))))
         else $error("packets queued below zero");
     end
   end
