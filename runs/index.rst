@@ -198,3 +198,13 @@ detailed routing.
      - not run
      - 80,799 um2, 59%
      - ``r18-top-wide-spine.rst``
+   * - r19
+     - ``burin_bm``
+     - placement, counters and AHB core made local (RTL of commit 24b3b46)
+     - -581.7
+     - -351,061
+     - -16.0
+     - not run
+     - not run
+     - 80,380 um2, 59%
+     - ``r19-top-local-counters.rst``
