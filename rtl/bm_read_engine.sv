@@ -285,9 +285,19 @@ module bm_read_engine
     assign sequence_entry[i] = stored;
   end
 
+  // HEAD OF THE ISSUE ORDER
+  // The oldest entry is kept in a register of its own, loaded with the next entry as the head drains, so that the
+  // drain decision starts from registers and not from the select across the entries. An entry written in the same
+  // cycle comes straight from the issue.
+  always_ff @(posedge clk) begin
+    if (drain && (sequence_count > (SEQUENCE_BITS+1)'(1)))
+      head <= sequence_entry[sequence_next(sequence_read)];
+    else if (issue && ((sequence_count == '0) || (drain && (sequence_count == (SEQUENCE_BITS+1)'(1)))))
+      head <= issued;
+  end
+
   // A beat leaving a return FIFO needs a place in the output stage, and a beat that ends a buffer
   // also needs a free credit of its bank.
-  assign head = sequence_entry[sequence_read];
   assign drain = (sequence_count != '0)
                  & return_available[head.bank]
                  & ((output_credit != '0) | output_pop)
@@ -341,6 +351,7 @@ module bm_read_engine
     if (reset_n) begin
       assert (!(issue && (sequence_count == (SEQUENCE_BITS+1)'(SEQUENCE_DEPTH)))) else $error("issue order overflow");
       assert (!(drain && !output_pop && (output_credit == '0))) else $error("output credit below zero");
+      assert (!((sequence_count != '0) && (head != sequence_entry[sequence_read]))) else $error("head register stale");
       assert (!(output_pop && !drain && (output_credit == OUTPUT_CREDIT_BITS'(OUTPUT_DEPTH)))) else $error("output credit above its start");
       for (int b = 0; b < 4; b++) begin
         assert (read_credit[b] <= CREDIT_BITS'(QUEUE_DEPTH)) else $error("read credit above its start");
