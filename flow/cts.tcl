@@ -430,6 +430,14 @@ report_worst_slack -min -digits 1
 # Wires longer than max_wire_length are split here, where it is cheap; once routed on the lower layers such a wire
 # reached 531 ps of slew (r08).
 repair_design -max_wire_length $max_wire_length
+
+# The new buffers land on sites that are mostly taken, and the legalizer moves them off their nets. Detailed
+# improvement then takes back much of the wire (run r18's legal placement of this stage: 8.3% of the HPWL, 14.8% of
+# its vertical part, in three minutes).
+detailed_placement {*}$legalize_options
+improve_placement
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
 # The margin covers most of the skew that the routed clock wires add to the estimate here (about 30 ps at FF), so
 # that little hold repair is left for the global routes, where it is slow.
