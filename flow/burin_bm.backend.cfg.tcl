@@ -30,6 +30,10 @@ set max_wire_length 60.0
 # At 20 ps, 25,024 of the top's endpoints were within the margin after r13's clock tree, and repair added 25,298
 # buffers without clearing them, so the top's tree stage repairs to a smaller margin and the routed ECO does the rest.
 set clock_tree_hold_margin 5.0
+# After the tree, the chains are cut again by clock leaf and the split wires' buffers are placed by detailed
+# improvement (see flow/cts.tcl).
+set scan_order_by_leaf 1
+set improve_after_split 1
 set hold_margin 5.0
 set hold_buffer_percent 40
 # A cell on a failing hold path is made slower only where its setup slack exceeds this.

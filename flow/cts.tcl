@@ -188,218 +188,221 @@ foreach entry $macro_buffers {
 # After run r18's tree, 9,114 of the 15,131 links between leaves took a hold buffer, against 3 of the 4,007 links
 # within a leaf. The top's chains are therefore cut again here so that each walks one leaf after another, the leaves
 # in strips as tall as a leaf cluster.
-proc is_scan_flop {inst} {
-    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+# A level asks for it with scan_order_by_leaf, since the bank's chains were cut at stitching and are signed off.
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+    proc is_scan_flop {inst} {
+        return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
     }
-    return NULL
-}
 
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_center {name} {
-    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc snake_key {point height} {
-    lassign $point x y
-    set row [expr {$y / $height}]
-    return [list $row [expr {$row % 2 ? -$x : $x}]]
-}
-
-# Each scan input is traced back through buffers to the flop or scan_in bit that feeds it.
-set link_buffers {}
-set successor [dict create]
-foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} continue
-    set net [[$inst findITerm SI] getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            dict set successor [[lindex [$net getBTerms] 0] getName] $inst
-            break
+    proc output_net {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { return [$iterm getNet] }
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} break
-        if {[is_scan_flop $driver]} {
-            dict set successor [$driver getName] $inst
-            break
-        }
-        if {![string match BUF* [[$driver getMaster] getName]]} break
-        lappend link_buffers [$driver getName]
-        set net [[$driver findITerm A] getNet]
+        return NULL
     }
-}
 
-set leaf_strip [ord::microns_to_dbu $clock_cluster_diameter]
-set lengths {}
-set crossings_before 0
-set crossings_after 0
-dict for {clock chains} $scan_chains {
-    # units in the present chain order, a synchronizer first stage together with its follower
-    set units {}
-    foreach index $chains {
-        set key "scan_in\[$index\]"
-        set pending {}
-        set previous ""
-        while {[dict exists $successor $key]} {
-            set inst [dict get $successor $key]
-            if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
-                incr crossings_before
+    proc center {inst} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    proc pin_center {name} {
+        set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    proc distance {a b} {
+        return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+
+    proc snake_key {point height} {
+        lassign $point x y
+        set row [expr {$y / $height}]
+        return [list $row [expr {$row % 2 ? -$x : $x}]]
+    }
+
+    # Each scan input is traced back through buffers to the flop or scan_in bit that feeds it.
+    set link_buffers {}
+    set successor [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set net [[$inst findITerm SI] getNet]
+        while {$net ne "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                dict set successor [[lindex [$net getBTerms] 0] getName] $inst
+                break
             }
-            set previous $inst
-            lappend pending $inst
-            if {![string match $sync_first_stage [$inst getName]]} {
-                lappend units $pending
-                set pending {}
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
-            set key [$inst getName]
+            if {$driver eq ""} break
+            if {[is_scan_flop $driver]} {
+                dict set successor [$driver getName] $inst
+                break
+            }
+            if {![string match BUF* [[$driver getMaster] getName]]} break
+            lappend link_buffers [$driver getName]
+            set net [[$driver findITerm A] getNet]
         }
-        if {[llength $pending]} { error "scan_in\[$index\] chain ends on [[lindex $pending end] getName]" }
     }
 
-    set leaves [dict create]
-    foreach unit $units {
-        dict lappend leaves [[[lindex $unit end] findITerm CLK] getNet] $unit
-    }
-    set ordered_leaves {}
-    dict for {leaf members} $leaves {
-        set x 0
-        set y 0
-        foreach unit $members {
-            lassign [center [lindex $unit end]] ux uy
-            incr x $ux
-            incr y $uy
-        }
-        set point [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-        lappend ordered_leaves [list {*}[snake_key $point $leaf_strip] $members]
-    }
-    set ordered_leaves [lsort -integer -index 1 $ordered_leaves]
-    set ordered_leaves [lsort -integer -index 0 $ordered_leaves]
-
-    # Within a leaf each next unit is the one nearest to the last, starting from the one nearest to the last unit
-    # of the leaf before.
-    set units {}
-    set last ""
-    foreach entry $ordered_leaves {
-        set remaining [lindex $entry 2]
-        if {$last eq ""} { set last [center [lindex $remaining 0 0]] }
-        while {[llength $remaining]} {
-            set position 0
-            set nearest_gap ""
-            foreach unit $remaining {
-                set gap [distance $last [center [lindex $unit 0]]]
-                if {$nearest_gap eq "" || $gap < $nearest_gap} {
-                    set nearest_gap $gap
-                    set nearest $position
+    set leaf_strip [ord::microns_to_dbu $clock_cluster_diameter]
+    set lengths {}
+    set crossings_before 0
+    set crossings_after 0
+    dict for {clock chains} $scan_chains {
+        # units in the present chain order, a synchronizer first stage together with its follower
+        set units {}
+        foreach index $chains {
+            set key "scan_in\[$index\]"
+            set pending {}
+            set previous ""
+            while {[dict exists $successor $key]} {
+                set inst [dict get $successor $key]
+                if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+                    incr crossings_before
                 }
-                incr position
+                set previous $inst
+                lappend pending $inst
+                if {![string match $sync_first_stage [$inst getName]]} {
+                    lappend units $pending
+                    set pending {}
+                }
+                set key [$inst getName]
             }
-            set unit [lindex $remaining $nearest]
-            set remaining [lreplace $remaining $nearest $nearest]
-            lappend units $unit
-            set last [center [lindex $unit end]]
+            if {[llength $pending]} { error "scan_in\[$index\] chain ends on [[lindex $pending end] getName]" }
         }
-    }
 
-    set total [llength [concat {*}$units]]
-    set segments {}
-    set segment {}
-    set placed 0
-    foreach unit $units {
-        lappend segment $unit
-        incr placed [llength $unit]
-        if {$placed >= $total * ([llength $segments] + 1) / [llength $chains]} {
-            lappend segments $segment
-            set segment {}
+        set leaves [dict create]
+        foreach unit $units {
+            dict lappend leaves [[[lindex $unit end] findITerm CLK] getNet] $unit
         }
-    }
-    if {[llength $segments] != [llength $chains]} {
-        error "$clock gives [llength $segments] chains, expected [llength $chains]"
-    }
-
-    # Each chain runs in whichever direction is shorter, reversed by units, as at stitching.
-    foreach index $chains segment $segments {
-        set in_pin [pin_center "scan_in\[$index\]"]
-        set out_pin [pin_center "scan_out\[$index\]"]
-        set head [center [lindex $segment 0 0]]
-        set tail [center [lindex $segment end end]]
-        if {[distance $in_pin $tail] + [distance $head $out_pin] < [distance $in_pin $head] + [distance $tail $out_pin]} {
-            set segment [lreverse $segment]
-        }
-        set segment [concat {*}$segment]
-
-        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        set previous ""
-        foreach inst $segment {
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $net
-            if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
-                incr crossings_after
+        set ordered_leaves {}
+        dict for {leaf members} $leaves {
+            set x 0
+            set y 0
+            foreach unit $members {
+                lassign [center [lindex $unit end]] ux uy
+                incr x $ux
+                incr y $uy
             }
-            set previous $inst
-            set net [output_net $inst]
+            set point [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+            lappend ordered_leaves [list {*}[snake_key $point $leaf_strip] $members]
         }
+        set ordered_leaves [lsort -integer -index 1 $ordered_leaves]
+        set ordered_leaves [lsort -integer -index 0 $ordered_leaves]
 
-        set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-        set buffer ""
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-        }
-        if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} { error "scan_out\[$index\] is not driven by a buffer" }
-        foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend link_buffers [[$iterm getInst] getName]
+        # Within a leaf each next unit is the one nearest to the last, starting from the one nearest to the last unit
+        # of the leaf before.
+        set units {}
+        set last ""
+        foreach entry $ordered_leaves {
+            set remaining [lindex $entry 2]
+            if {$last eq ""} { set last [center [lindex $remaining 0 0]] }
+            while {[llength $remaining]} {
+                set position 0
+                set nearest_gap ""
+                foreach unit $remaining {
+                    set gap [distance $last [center [lindex $unit 0]]]
+                    if {$nearest_gap eq "" || $gap < $nearest_gap} {
+                        set nearest_gap $gap
+                        set nearest $position
+                    }
+                    incr position
+                }
+                set unit [lindex $remaining $nearest]
+                set remaining [lreplace $remaining $nearest $nearest]
+                lappend units $unit
+                set last [center [lindex $unit end]]
             }
         }
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $net
-        lappend lengths [llength $segment]
-    }
-}
 
-set flops 0
-foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr flops }
-}
-if {[tcl::mathop::+ {*}$lengths] != $flops} {
-    error "the chains hold [tcl::mathop::+ {*}$lengths] of $flops scan flops"
-}
+        set total [llength [concat {*}$units]]
+        set segments {}
+        set segment {}
+        set placed 0
+        foreach unit $units {
+            lappend segment $unit
+            incr placed [llength $unit]
+            if {$placed >= $total * ([llength $segments] + 1) / [llength $chains]} {
+                lappend segments $segment
+                set segment {}
+            }
+        }
+        if {[llength $segments] != [llength $chains]} {
+            error "$clock gives [llength $segments] chains, expected [llength $chains]"
+        }
 
-# Buffers that served only the old links are left without a load.
-set removed 0
-set link_buffers [lsort -unique $link_buffers]
-set pass 1
-while {$pass} {
-    set pass 0
-    foreach name $link_buffers {
-        set buffer [$block findInst $name]
-        if {$buffer eq "NULL"} continue
-        set net [output_net $buffer]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-        odb::dbInst_destroy $buffer
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        incr removed
-        set pass 1
+        # Each chain runs in whichever direction is shorter, reversed by units, as at stitching.
+        foreach index $chains segment $segments {
+            set in_pin [pin_center "scan_in\[$index\]"]
+            set out_pin [pin_center "scan_out\[$index\]"]
+            set head [center [lindex $segment 0 0]]
+            set tail [center [lindex $segment end end]]
+            if {[distance $in_pin $tail] + [distance $head $out_pin] < [distance $in_pin $head] + [distance $tail $out_pin]} {
+                set segment [lreverse $segment]
+            }
+            set segment [concat {*}$segment]
+
+            set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+            set previous ""
+            foreach inst $segment {
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect $net
+                if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+                    incr crossings_after
+                }
+                set previous $inst
+                set net [output_net $inst]
+            }
+
+            set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+            set buffer ""
+            foreach iterm [$port_net getITerms] {
+                if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+            }
+            if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} { error "scan_out\[$index\] is not driven by a buffer" }
+            foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend link_buffers [[$iterm getInst] getName]
+                }
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            lappend lengths [llength $segment]
+        }
     }
+
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} { incr flops }
+    }
+    if {[tcl::mathop::+ {*}$lengths] != $flops} {
+        error "the chains hold [tcl::mathop::+ {*}$lengths] of $flops scan flops"
+    }
+
+    # Buffers that served only the old links are left without a load.
+    set removed 0
+    set link_buffers [lsort -unique $link_buffers]
+    set pass 1
+    while {$pass} {
+        set pass 0
+        foreach name $link_buffers {
+            set buffer [$block findInst $name]
+            if {$buffer eq "NULL"} continue
+            set net [output_net $buffer]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $buffer
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set pass 1
+        }
+    }
+    puts "cts: scan chains by clock leaf, lengths [join $lengths { }], links between leaves $crossings_before before and\
+        $crossings_after after, $removed link buffers removed"
 }
-puts "cts: scan chains by clock leaf, lengths [join $lengths { }], links between leaves $crossings_before before and\
-    $crossings_after after, $removed link buffers removed"
 
 # TIMING REPAIR
 # The SDC is read again with the tree in place, so that the port budgets count from the registers' mean clock
@@ -433,10 +436,12 @@ repair_design -max_wire_length $max_wire_length
 
 # The new buffers land on sites that are mostly taken, and the legalizer moves them off their nets. Detailed
 # improvement then takes back much of the wire (run r18's legal placement of this stage: 8.3% of the HPWL, 14.8% of
-# its vertical part, in three minutes).
-detailed_placement {*}$legalize_options
-improve_placement
-estimate_parasitics -placement
+# its vertical part, in three minutes). A level asks for it with improve_after_split.
+if {[info exists improve_after_split] && $improve_after_split} {
+    detailed_placement {*}$legalize_options
+    improve_placement
+    estimate_parasitics -placement
+}
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
 # The margin covers most of the skew that the routed clock wires add to the estimate here (about 30 ps at FF), so
