@@ -1019,6 +1019,40 @@ module burin_bm_tb;
     end
   endtask
 
+  // READY WATCH
+  bit     ready_watch [2] = '{1'b0, 1'b0};
+  longint ready_low [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    for (int p = 0; p < directions; p++) if (ready_watch[p] && in_valid[p] && !in_ready[p]) ready_low[p]++;
+  end
+
+  // One input streams long packets alone while its output is stalled. The reader stops once its return FIFOs are
+  // full, so every write queue drains as fast as it fills, and with buffers and descriptors to spare ready has no
+  // reason to fall. A wrong write credit loses cycles here only from some states of its counter, so the packets come
+  // as two streams 40 cycles apart, which start the counter from different states.
+  task automatic check_lone_input(int p);
+    string port;
+    port = p == 0 ? "dmaw" : "lnrx";
+    set_sinks(0);
+    ready_low[p] = 0;
+    ready_watch[p] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      int first;
+      first = source_size(p);
+      queue_packet(p, int'($urandom_range(31)), MAX_BEATS, int'($urandom_range(31)));
+      if (i == 4 && p == 0) source_queue_0[first].gap = 40;
+      if (i == 4 && p == 1) source_queue_1[first].gap = 40;
+    end
+    while (source_size(p) != 0) @(posedge clk);
+    ready_watch[p] = 1'b0;
+    $display("%s alone: ready low in %0d cycles", port, ready_low[p]);
+    if (ready_low[p] != 0) fail($sformatf("%s ready low in %0d cycles with buffers, descriptors and queues to spare",
+                                          port, ready_low[p]));
+    set_sinks(1);
+    drain();
+  endtask
+
   // TESTS
   task automatic test_workload();
     real minimum;
@@ -1049,6 +1083,10 @@ module burin_bm_tb;
     print_rate("port_rate_min", minimum);
     if (minimum < 0.9) fail($sformatf("port rate %0.4f below 0.9 beats per cycle", minimum));
     drain();
+    check_registers();
+
+    // each input alone, with its output stalled
+    for (int p = 0; p < directions; p++) check_lone_input(p);
     check_registers();
   endtask
 
