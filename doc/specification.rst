@@ -107,8 +107,8 @@ steps by one on its own, and no adder is shared between the counters and the adm
 admission compares is read a cycle ahead, for the ring of the beat entering the admission stage, and corrected by that
 cycle's own increment and decrement and by the increment still in its register, so admission sees exactly the count
 that the ring's buffers in use would give with every update applied. A status read registers
-the selected counts beside the counters and the selected word again in the register block, which adds two wait
-states. Each write engine's returned word is registered on its own and cleared unless that engine is done, and the OR of
+the ring number and then the selected counts beside the counters, and the selected word again in the register block,
+which adds three wait states. Each write engine's returned word is registered on its own and cleared unless that engine is done, and the OR of
 the two is registered again before its field is selected, which adds two wait states to an access through an engine. The write engines register the credit returns
 of the banks and the descriptor queue on arrival.
 

@@ -43,7 +43,7 @@ module bm_ahb_core
   logic        held_write;
   logic [31:0] held_wdata;
   logic        request_new;
-  logic [1:0]  request_settled;    // held for two cycles, so the status read below is registered twice
+  logic [2:0]  request_settled;    // held for three cycles, so the status read below has passed its registers
   logic [31:0] direct_registered;
   logic [4:0]  region;
   logic        direction;
@@ -76,7 +76,7 @@ module bm_ahb_core
 
   // Quotas are read and written through the engine; admitted and dropped counts are only read.
   assign through_engine = (region <= REGION_LAST_ENGINE) & (!held_write | (region <= 5'd1));
-  assign request_new = request_held & request_settled[1] & core_ready & !engine_busy;
+  assign request_new = request_held & request_settled[2] & core_ready & !engine_busy;
 
   // CAPTURE
   // The request fields come from the hclk domain and are held steady until acknowledged. They are
@@ -114,13 +114,14 @@ module bm_ahb_core
   end
 
   // STATUS READ
-  // The usage counters, free counts and queue levels lie across the die. The counters register their selected
-  // count at their own place and this block registers the selected word again, so an access waits two more cycles.
+  // The usage counters, free counts and queue levels lie across the die. The counters register the ring number
+  // and their selected count at their own place and this block registers the selected word again, so an access
+  // waits three more cycles.
   always_ff @(posedge clk) begin
     if (!reset_n)
       request_settled <= '0;
     else
-      request_settled <= {request_settled[0] & request_held, request_held};
+      request_settled <= {request_settled[1:0] & {2{request_held}}, request_held};
   end
 
   always_ff @(posedge clk) begin

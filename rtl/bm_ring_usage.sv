@@ -141,10 +141,14 @@ module bm_ring_usage
   end
 
   // STATUS
-  // The selected counts are registered here, before they travel to the register block.
+  // The ring number comes from the register block in the middle of the die. It is registered here first, and the
+  // selected counts are registered again before they travel back.
+  logic [4:0] status_ring_registered;
+
   always_ff @(posedge clk) begin
-    status_in_use <= in_use[status_ring];
-    status_queued <= queued[status_ring];
+    status_ring_registered <= status_ring;
+    status_in_use <= in_use[status_ring_registered];
+    status_queued <= queued[status_ring_registered];
   end
 
   always_ff @(posedge clk) begin
