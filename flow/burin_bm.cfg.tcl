@@ -32,8 +32,9 @@ set place_density 0.55
 # 16% and reverted to 23% (run r05). Here the placer's repairs stay virtual and its steps are shorter. The placer
 # also spreads cells where its own congestion estimate runs high.
 set place_global_options {-keep_resize_below_overflow 0 -max_phi_coef 1.03 -routability_driven}
-# Setup repair works on the worst endpoint only, because the first full pass to GDS must end within hours.
-set setup_repair_tns 0
+# Setup repair works on every failing endpoint. On run r19's placement it took 7.7 minutes and brought TNS from -351
+# to -202 ns, where repair of the worst endpoint alone had left most of the failing paths as they were.
+set setup_repair_tns 100
 
 # LEGALIZATION
 # The top's spine and columns fill up locally, so cells may move up to 2000 by 400 um (DPL-0036 at 500 sites).
