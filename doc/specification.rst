@@ -106,10 +106,12 @@ of the die from the counters. The writer's increments pass one register and are 
 steps by one on its own, and no adder is shared between the counters and the admission compare. The count that
 admission compares is read a cycle ahead, for the ring of the beat entering the admission stage, and corrected by that
 cycle's own increment and decrement and by the increment still in its register, so admission sees exactly the count
-that the ring's buffers in use would give with every update applied. A status read registers
-the ring number and then the selected counts beside the counters, and the selected word again in the register block,
-which adds three wait states. Each write engine's returned word is registered on its own and cleared unless that engine is done, and the OR of
-the two is registered again before its field is selected, which adds two wait states to an access through an engine. The write engines register the credit returns
+that the ring's buffers in use would give with every update applied. A status read gives each
+direction's counters the ring number from a register of their own, loaded only for that direction's region, so that
+synthesis keeps the two apart. The counters register the ring number again and then the selected counts, and the
+register block registers the selected word, which adds four wait states. For an access through a write engine, the
+field asked for is taken from each engine's word beside the engine and registered there, cleared unless that engine
+is done, and the OR of the two is registered again, which adds two wait states. The write engines register the credit returns
 of the banks and the descriptor queue on arrival.
 
 Units

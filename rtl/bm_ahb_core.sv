@@ -24,7 +24,7 @@ module bm_ahb_core
   input  logic [1:0][45:0] access_word,
 
   // STATUS
-  output logic [4:0]       status_ring,
+  output logic [1:0][4:0]  status_ring,
   input  logic [1:0][10:0] status_in_use,
   input  logic [1:0][7:0]  status_queued,
   input  logic [3:0][8:0]  free_count,
@@ -43,7 +43,7 @@ module bm_ahb_core
   logic        held_write;
   logic [31:0] held_wdata;
   logic        request_new;
-  logic [2:0]  request_settled;    // held for three cycles, so the status read below has passed its registers
+  logic [3:0]  request_settled;    // held for four cycles, so the status read below has passed its registers
   logic [31:0] direct_registered;
   logic [4:0]  region;
   logic        direction;
@@ -52,8 +52,8 @@ module bm_ahb_core
   logic [1:0]  field;
   logic [31:0] direct_data;
   logic [1:0]       done_registered;
-  logic [1:0][45:0] word_registered;
-  ring_state_t returned;
+  logic [1:0][18:0] word_registered;
+  logic [18:0] returned;
   logic        engine_returned;    // the engine's word is in returned
 
   bm_sync u_request_sync (
@@ -70,13 +70,12 @@ module bm_ahb_core
 
   // DECODE
   assign region = held_address[9:5];
-  assign status_ring = held_address[4:0];
   assign direction = region[0];
   assign field = region[2:1];
 
   // Quotas are read and written through the engine; admitted and dropped counts are only read.
   assign through_engine = (region <= REGION_LAST_ENGINE) & (!held_write | (region <= 5'd1));
-  assign request_new = request_held & request_settled[2] & core_ready & !engine_busy;
+  assign request_new = request_held & request_settled[3] & core_ready & !engine_busy;
 
   // CAPTURE
   // The request fields come from the hclk domain and are held steady until acknowledged. They are
@@ -114,14 +113,22 @@ module bm_ahb_core
   end
 
   // STATUS READ
-  // The usage counters, free counts and queue levels lie across the die. The counters register the ring number
-  // and their selected count at their own place and this block registers the selected word again, so an access
-  // waits three more cycles.
+  // The usage counters, free counts and queue levels lie across the die. Each direction's counters get the ring
+  // number from a register of their own, loaded only for their region, so that synthesis cannot merge the two and
+  // share one decode across the die. The counters register it again and then their selected count at their own
+  // place, and this block registers the selected word, so an access waits four more cycles.
   always_ff @(posedge clk) begin
     if (!reset_n)
       request_settled <= '0;
     else
-      request_settled <= {request_settled[1:0] & {2{request_held}}, request_held};
+      request_settled <= {request_settled[2:0] & {3{request_held}}, request_held};
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_held && (region == REGION_TX_USAGE))
+      status_ring[0] <= held_address[4:0];
+    if (request_held && (region == REGION_RX_USAGE))
+      status_ring[1] <= held_address[4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -130,16 +137,27 @@ module bm_ahb_core
   end
 
   // ENGINE WORD
-  // The two write engines sit at opposite edges of the die. Each engine's word is registered on its own, cleared
-  // unless it is done, and the two are merged by an OR rather than chosen by direction, so that no select from this
-  // block reaches out to either engine. Only the engine with the access can be done.
+  // The two write engines sit at opposite edges of the die. The field asked for is taken from each engine's word
+  // beside the engine, where it is registered, cleared unless that engine is done, and the two are merged by an OR
+  // rather than chosen by direction. The field is held steady for the whole access. Only the engine with the access
+  // can be done.
+  function automatic logic [18:0] field_of(input logic [45:0] word, input logic [1:0] select);
+    ring_state_t state;
+    state = ring_state_t'(word);
+    case (select)
+      2'd0: return 19'(state.quota);
+      2'd1: return 19'(state.admitted);
+      default: return 19'(state.dropped);
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       done_registered <= '0;
     else
       done_registered <= access_done;
     for (int d = 0; d < 2; d++)
-      word_registered[d] <= access_done[d] ? access_word[d] : '0;
+      word_registered[d] <= access_done[d] ? field_of(access_word[d], field) : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -151,7 +169,7 @@ module bm_ahb_core
 
   always_ff @(posedge clk) begin
     if (engine_busy && (|done_registered))
-      returned <= ring_state_t'(word_registered[0] | word_registered[1]);
+      returned <= word_registered[0] | word_registered[1];
   end
 
   // SERVE
@@ -175,14 +193,7 @@ module bm_ahb_core
       if (engine_returned) begin
         engine_busy <= 1'b0;
         acknowledge_toggle <= request_sync;
-        response_data <= '0;
-        if (!held_write) begin
-          case (field)
-            2'd0: response_data[10:0] <= returned.quota;
-            2'd1: response_data[18:0] <= returned.admitted;
-            default: response_data[15:0] <= returned.dropped;
-          endcase
-        end
+        response_data <= held_write ? 32'd0 : 32'(returned);
       end
     end
     access_write <= held_write;

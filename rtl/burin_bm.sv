@@ -459,7 +459,7 @@ module burin_bm
   // TX rings are counted up by the DMA writer and down by the link transmit reader, RX the reverse.
   logic [1:0][10:0] status_in_use;
   logic [1:0][7:0]  status_queued;
-  logic [4:0]       status_ring;
+  logic [1:0][4:0]  status_ring;
 
   bm_ring_usage u_ring_usage_tx (
     .clk                  (clk),
@@ -474,7 +474,7 @@ module burin_bm
     .in_use_decrement_ring(sent_ring[1]),
     .queued_decrement     (queued_decrement[1]),
     .queued_decrement_ring(queued_ring[1]),
-    .status_ring          (status_ring),
+    .status_ring          (status_ring[0]),
     .status_in_use        (status_in_use[0]),
     .status_queued        (status_queued[0])
   );
@@ -492,7 +492,7 @@ module burin_bm
     .in_use_decrement_ring(sent_ring[0]),
     .queued_decrement     (queued_decrement[0]),
     .queued_decrement_ring(queued_ring[0]),
-    .status_ring          (status_ring),
+    .status_ring          (status_ring[1]),
     .status_in_use        (status_in_use[1]),
     .status_queued        (status_queued[1])
   );
