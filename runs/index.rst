@@ -208,3 +208,13 @@ detailed routing.
      - not run
      - 80,380 um2, 59%
      - ``r19-top-local-counters.rst``
+   * - r20
+     - ``burin_bm``
+     - placement (RTL of commit 78cf11c); clock tree and global-route probe in a scratch folder
+     - -779.5 (placed), -529.0 (after the tree)
+     - -119,740 (placed)
+     - +5.5 (SS), -5.7 (FF), after the tree
+     - 113,622 (probe after the tree)
+     - not run
+     - 80,596 um2, 59% (placed); 83,734 um2 after the tree
+     - ``r20-top-reset-stages.rst``
