@@ -171,9 +171,40 @@ interface* now give.
      - The cells had 25,241 um2 of free core, 52% full before the tree. The spine is now 79.92 um and the columns
        58 um (1.61:1, about 59,900 um2 free), and the placer runs in its routability mode. Before the tree a
        five-iteration global route then left 5,147 of overflow against 271,559, but after it 321,818 against
-       596,664, so the tree stage's demand is still open. The wider die makes the die crossings
-       slower (run r18).
-     - top global route, runs r14, r16, r17 and r18 (open until the route after the tree is clean)
+       596,664. The tree stage now cuts the top's chains again by clock leaf and places the buffers that split long
+       wires by detailed improvement, and on run r20's placement the same probe after the tree read 113,622
+       (8,566 hold buffers instead of 11,712). The remaining overflow lies along the banks' lower edge. The wider
+       die makes the die crossings slower (run r18, row S10).
+     - top global route, runs r14, r16, r17, r18 and r20 (open until the route after the tree is clean)
+   * - S10
+     - Paths that cross the die twice or more in one cycle (runs r18 to r20). A unit that talks to both edge columns
+       was split by the placer whenever one piece of logic served both sides: the ring counters' shared adders, the
+       AHB core's select between the two engines' words, the decode of the one status ring number that synthesis
+       shared between both directions' counters, and the one core-reset synchronizer that gated the ports at both
+       edges. Synthesis also merges equal registers of the flattened design, so a register copied for each side
+       comes out as one.
+     - high
+     - The RTL keeps each such piece on one side and registers every crossing: each ring counter steps on its own and
+       takes the reader's decrements through two registers and the writer's increments through one, with the
+       lookahead corrected for the pending increment; each direction has its own status ring register, loaded only
+       for its region; an engine's field is selected beside the engine and the two words are merged by an OR; each
+       unit has its own core-reset register, mapped to a kit cell in synthesis; the read engine keeps its head entry
+       in a register. A status read now waits four more cycles and an engine access two. At placement the worst
+       slack went from -2,524 ps (r18) to -581.7 ps (r19) and TNS from -1,450 ns to -120 ns (r20).
+     - bench runs ahb, quota, workload, reset_core, reset_min (cycle counts of the admission and read paths unchanged
+       by the counter and head changes), RTL assertions on the head register and the engine words, runs r19 to r22
+   * - S11
+     - Weaknesses of the top bench found while adding tests for two surviving mutants. No run takes a ring's packets
+       queued count to 128, so a fault in its bit 7 is not seen. The quota run's deep rings pass 32 queued packets
+       only because ten lead packets absorb what the read engine takes while its output is stalled; nothing warns if
+       a change lets the engine take more. ``check_registers`` allows for a packet's last beats waiting in the input
+       stage but not for a first beat waiting there while the buffer pool is empty, so it could report a legal state
+       as a mismatch (a local mutant copy failed the stalls run this way). A bank write queue never held more than
+       three entries in any run, so an overrun of a bank's queue cannot be shown from the ports, and a wrong write
+       credit is caught only as lost cycles (run workload).
+     - low
+     - Listed, not fixed.
+     - bench runs quota, stalls, workload
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they
