@@ -109,9 +109,11 @@ cycle's own increment and decrement and by the increment still in its register, 
 that the ring's buffers in use would give with every update applied. A status read gives each
 direction's counters the ring number from a register of their own, loaded only for that direction's region, so that
 synthesis keeps the two apart. The counters register the ring number again and then the selected counts, and the
-register block registers the selected word, which adds four wait states. For an access through a write engine, the
-field asked for is taken from each engine's word beside the engine and registered there, cleared unless that engine
-is done, and the OR of the two is registered again, which adds two wait states. The write engines register the credit returns
+register block registers the selected word, which adds four wait states. For an access through a write engine, each
+engine gets the field asked for from a register of its own, loaded with the access. The field is taken from the
+engine's word beside the engine and registered there, cleared unless that engine is done, each word is registered
+once more on its way to the middle of the die, and the OR of the two is registered again, which adds three wait
+states. The write engines register the credit returns
 of the banks and the descriptor queue on arrival.
 
 Units

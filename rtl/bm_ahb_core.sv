@@ -53,6 +53,9 @@ module bm_ahb_core
   logic [31:0] direct_data;
   logic [1:0]       done_registered;
   logic [1:0][18:0] word_registered;
+  logic [1:0][1:0]  engine_field;      // the field asked of each engine, loaded only for its direction
+  logic [1:0]       done_moved;
+  logic [1:0][18:0] word_moved;
   logic [18:0] returned;
   logic        engine_returned;    // the engine's word is in returned
 
@@ -137,10 +140,11 @@ module bm_ahb_core
   end
 
   // ENGINE WORD
-  // The two write engines sit at opposite edges of the die. The field asked for is taken from each engine's word
-  // beside the engine, where it is registered, cleared unless that engine is done, and the two are merged by an OR
-  // rather than chosen by direction. The field is held steady for the whole access. Only the engine with the access
-  // can be done.
+  // The two write engines sit at the tops of the opposite edge columns. Each engine gets the field asked for from a
+  // register of its own, loaded with the access, so that synthesis keeps the two apart. The field is taken from the
+  // engine's word beside the engine, where it is registered, cleared unless that engine is done. Each word is
+  // registered once more on its way to the middle, and the two are merged there by an OR rather than chosen by
+  // direction. Only the engine with the access can be done.
   function automatic logic [18:0] field_of(input logic [45:0] word, input logic [1:0] select);
     ring_state_t state;
     state = ring_state_t'(word);
@@ -157,19 +161,34 @@ module bm_ahb_core
     else
       done_registered <= access_done;
     for (int d = 0; d < 2; d++)
-      word_registered[d] <= access_done[d] ? field_of(access_word[d], field) : '0;
+      word_registered[d] <= access_done[d] ? field_of(access_word[d], engine_field[d]) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (request_new && through_engine && (direction == 1'(d)))
+        engine_field[d] <= field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      done_moved <= '0;
+    else
+      done_moved <= done_registered;
+    word_moved <= word_registered;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       engine_returned <= 1'b0;
     else
-      engine_returned <= engine_busy & (|done_registered) & !engine_returned;
+      engine_returned <= engine_busy & (|done_moved) & !engine_returned;
   end
 
   always_ff @(posedge clk) begin
-    if (engine_busy && (|done_registered))
-      returned <= word_registered[0] | word_registered[1];
+    if (engine_busy && (|done_moved))
+      returned <= word_moved[0] | word_moved[1];
   end
 
   // SERVE
