@@ -218,3 +218,23 @@ detailed routing.
      - not run
      - 80,596 um2, 59% (placed); 83,734 um2 after the tree
      - ``r20-top-reset-stages.rst``
+   * - r21
+     - ``burin_bm``
+     - placement of commit 4af0eb6 with full setup repair (scratch), stopped in global placement, superseded by r22
+     - not reached
+     -
+     -
+     - not run
+     - not run
+     -
+     - ``r22-top-status-registers.rst``
+   * - r22
+     - ``burin_bm``
+     - placement, status reads registered per direction, setup repair on every endpoint (commit c15b649)
+     - -542.6
+     - -5,449
+     - -16.0
+     - not run
+     - not run
+     - 80,144 um2, 59%
+     - ``r22-top-status-registers.rst``
