@@ -24,9 +24,11 @@ set setup_margin 10.0
 set route_setup_margin 40.0
 # Percent of the slew limit. Extraction read slews up to 27% above the global-route estimates (run r06).
 set slew_margin 30.0
-# A 65 um wire on the lower layers reached 531 ps of slew once routed (r08), so long wires are split earlier. At
-# 40 um the top's clock-tree stage added 25,308 buffers on r13's placement, at 60 um 13,469, as in the bank.
-set max_wire_length 60.0
+# A 65 um wire on the lower layers reached 531 ps of slew once routed (r08), so long wires are split early. At the top
+# a split every 60 um left 7,649 of 14,164 buffers off their nets, and the nets that cross the die above the banks had
+# theirs pulled down into the spine, so the top splits at 80 um (run r24). On r13's placement that gave 9,026 buffers
+# against 13,469. The global-route repair's slew margin covers the longer wires.
+set max_wire_length 80.0
 # At 20 ps, 25,024 of the top's endpoints were within the margin after r13's clock tree, and repair added 25,298
 # buffers without clearing them, so the top's tree stage repairs to a smaller margin and the routed ECO does the rest.
 set clock_tree_hold_margin 5.0

@@ -238,3 +238,13 @@ detailed routing.
      - not run
      - 80,144 um2, 59%
      - ``r22-top-status-registers.rst``
+   * - r24
+     - ``burin_bm``
+     - clock tree and global-route probe on r18's stitched placement, three trials (scratch)
+     - -1,861.9 (after the tree)
+     - -1,545,852 (after the tree)
+     - -53.4 (SS, after the tree)
+     - 106,351 (probe, r18: 321,818)
+     - not run
+     - 83,954 um2, 62%
+     - ``r24-cts-demand.rst``
