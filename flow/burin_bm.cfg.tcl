@@ -35,6 +35,9 @@ set place_global_options {-keep_resize_below_overflow 0 -max_phi_coef 1.03 -rout
 # Setup repair works on every failing endpoint. On run r19's placement it took 7.7 minutes and brought TNS from -351
 # to -202 ns, where repair of the worst endpoint alone had left most of the failing paths as they were.
 set setup_repair_tns 100
+# The second legalization took run r23's worst path from -84.0 to -257.3 ps. A second repair and legalization on
+# that database left -8.2 ps and TNS -49.5 ps, in 430 s at four threads (run r25).
+set repair_after_legalization 1
 
 # LEGALIZATION
 # The top's spine and columns fill up locally, so cells may move up to 2000 by 400 um (DPL-0036 at 500 sites).

@@ -45,6 +45,14 @@ set repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
+
+# A level may repair once more on the legal placement (repair_after_legalization), where the second legalization
+# has moved cells of the paths that the repair had just fixed.
+if {[info exists repair_after_legalization] && $repair_after_legalization} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns $repair_tns
+    detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 global_connect
 check_supply_pins

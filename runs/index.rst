@@ -248,3 +248,14 @@ detailed routing.
      - not run
      - 83,954 um2, 62%
      - ``r24-cts-demand.rst``
+   * - r23
+     - ``burin_bm``
+     - placement, engine words registered on their way to the middle (commit ef436f1); clock tree and probe in a
+       scratch folder
+     - -257.3
+     - -5,412
+     - -15.7
+     - see the record
+     - not run
+     - 80,095 um2, 59%
+     - ``r23-top-engine-words.rst``

@@ -158,3 +158,6 @@ as the simulator, passed::
     SCAN FLUSH PASS: 21 chains, lengths 896 897 897 897 896 897 897 897 896 897 897 897 896 897 897 897 4810 4811 4811 4811 66, parity tiiitiiitiiitiiitiiit (i inverted, t true), 33657 flops, 33915 cycles (191 s)
 
 The flow's global route (50 congestion iterations, ``flow/grt.tcl``, six threads) was started on this database.
+It reached its 19th extra iteration in about 95 minutes, sharing the machine with runs r22 and r23, and was stopped
+unfinished to free the machine at the end of the session. The router does not print the overflow between its
+iterations, so its state when stopped is not known.

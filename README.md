@@ -10,35 +10,38 @@ gives access to per-ring quotas and counters.
 
 The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run signoff/bm_bank.toml` gives SIGNOFF
 PASS on its GDS (run r12), and `make` rebuilds the same database from the current scripts. The top's spine was
-widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The clock-tree stage
-still adds an overflow of about 300,000, and the top misses setup by about 2.5 ns after placement, because the wider
-die lengthens the paths that cross it. It has no detailed route, GDS or sign-off run yet. See the table and `signoff/pending`.
+widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The RTL now keeps
+every unit that talks to both edge columns on one side and registers each crossing (runs r19 to r23, design review
+row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), where one AHB read family of 8 endpoints sits below -84 ps and 23 families with 253 endpoints fail in all. The clock-tree stage cuts the
+top's chains again by clock leaf, and on r20's placement a five-iteration global route after the tree left 113,622
+of overflow instead of 321,818, along the banks' lower edge. The top has no detailed route, GDS or sign-off run yet.
+See the table and `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate, every port | at least 0.9 beats per cycle | 0.998 (bench run workload, commit d03ef27) | r05 |
+| Sustained rate, every port | at least 0.9 beats per cycle | 0.998 (bench run workload, commit ef436f1) | r23 |
 | Read latency, issue to port | at most 9 cycles | 8 cycles (RTL assertion, no contention) | r03 |
-| Bench, all runs on the RTL | pass | 12 of 12 pass, about 6 s (commit d03ef27) | r05 |
-| No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`, commit d03ef27) | r05 |
+| Bench, all runs on the RTL | pass | 12 of 12 pass, about 6 s (commit ef436f1) | r23 |
+| No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`, commit ef436f1) | r23 |
 | Coverage, lines and branches | 90% | passes at the top (commit d03ef27, in CI from now on) | r05 |
 | Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
 | Mutants, top level | 26 of 30, 14 of 20 | 25 of 30, control 18 of 20 (open; the survivors are out of reach of the top's ports, design review S8) | sign-off function run on commit c335f7e |
-| Cells, all levels | about 112,000 | 128,114 at synthesis (16,422 a bank, 62,426 top), `QUEUE_DEPTH` 4 | r01, r05 |
+| Cells, all levels | about 112,000 | 130,429 at synthesis (16,422 a bank, 64,741 top, commit ef436f1), `QUEUE_DEPTH` 4 | r01, r23 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -2,524 ps, TNS -1,450 ns on the 79.92 um spine (open); r14 read -1,072 ps on the 39.96 um spine | r18 |
-| Top clock tree, hold after repair | 0 or better | -84.5 ps at FF after 11,712 hold buffers (a scratch tree on the 80 um spine, open); r14 read -75.6 ps | r18 |
-| Top scan chains (flush of the stitched netlist) | every chain | 21 chains, 33,491 flops, PASS | r14 |
-| Top global route overflow | none | five-iteration probes on the 80 um spine: 5,147 before the tree and 321,818 after it, against r14's 271,559 and 596,664; the flow's 50-iteration route has not finished (open) | r14, r18 |
+| Top placed setup slack at SS | about -47 ps or better | -257.3 ps, TNS -5.4 ns (open; the AHB engine word, 8 endpoints, then bank write data at -84.0 ps); r22 read -542.6 ps and TNS -5.4 ns (two AHB engine-word families, 29 endpoints), r18 -2,524 ps and -1,450 ns | r22, r23 |
+| Top clock tree, hold after repair | 0 or better | +5.5 ps at SS and -5.7 ps at FF after 8,566 hold buffers (a scratch tree on r20's placement, open); r18's read -84.5 ps at FF after 11,712 | r20 |
+| Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,657 flops, PASS (chains cut again by clock leaf) | r20 |
+| Top global route overflow | none | five-iteration probe after the tree: 113,622 on r20's placement, against 321,818 (r18) and 596,664 (r14); the flow's 50-iteration route on r20's tree was stopped in its 19th iteration, unfinished (open) | r18, r20 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
-| SLVT share | at most 25% of cells | 1.6% in the routed bank, 1.4% in the placed top | r12, r14 |
+| SLVT share | at most 25% of cells | 1.6% in the routed bank, 0.8% in the placed top | r12, r22 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (flow of commit 4c015d7) | r12 |
-| Top routing, GDS and sign-off run | per the limits | not run: setup misses by about 2.5 ns, and the route after the tree has not converged | r18 |
+| Top routing, GDS and sign-off run | per the limits | not run: the global route after the tree has not converged, and setup still misses at placement | r20, r23 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
@@ -73,8 +76,9 @@ own-checks-negative` runs all four. The two scan cases were seen to fail as plan
 chains" and "3586 flops, the netlist has 3587"). The other two need the top's final database, which does not exist
 yet, so they have not been seen to fail for their own reasons. On run r12's bank the scan flush found four chains of
 896 and 897 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). On
-run r14's stitched top (a database, not a final netlist) the scan flush passed in 24 minutes of Icarus. Flat timing and
-the physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew script is needed.
+run r14's stitched top (a database, not a final netlist) the scan flush passed in 24 minutes of Icarus, and on the
+clock tree of r20's placement, with the chains cut again by clock leaf, in 191 s of Verilator. Flat timing and the
+physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew script is needed.
 
 ## Tools
 
