@@ -428,7 +428,9 @@ been through a sign-off run (run r12). The top's has not. Its first global route
 (run r14). On the 80 um spine, with the placer's routability mode, a five-iteration global route before the clock
 tree left an overflow of 5,147 against r14's 271,559 (run r18). After the tree the same probe still read 321,818,
 and the wider die made the die crossings slower (at the start of setup repair, WNS -2,760 ps against r14's
--1,210 ps). The top's outline is therefore not final, and RTL freeze waits for a top that routes and meets timing.
+-1,210 ps). Once every unit that talks to both edge columns was kept on one side with its crossings registered, the
+top placed at -8.2 ps (runs r19 to r25), and with the chains cut again by clock leaf after the tree the probe after
+the tree read 113,622 (run r20). The top's outline is still not final, and RTL freeze waits for a top that routes.
 
 Power
 -----

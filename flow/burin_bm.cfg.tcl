@@ -36,7 +36,7 @@ set place_global_options {-keep_resize_below_overflow 0 -max_phi_coef 1.03 -rout
 # to -202 ns, where repair of the worst endpoint alone had left most of the failing paths as they were.
 set setup_repair_tns 100
 # The second legalization took run r23's worst path from -84.0 to -257.3 ps. A second repair and legalization on
-# that database left -8.2 ps and TNS -49.5 ps, in 430 s at four threads (run r25).
+# that database left -8.2 ps and TNS -49.5 ps, in 429 s at eight threads (run r25).
 set repair_after_legalization 1
 
 # LEGALIZATION

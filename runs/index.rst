@@ -259,3 +259,14 @@ detailed routing.
      - not run
      - 80,095 um2, 59%
      - ``r23-top-engine-words.rst``
+   * - r25
+     - ``burin_bm``
+     - second repair and legalization on r23's placement (the committed placement stage's last steps, outside
+       ``make``)
+     - -8.2
+     - -49.5
+     - -15.7
+     - not run
+     - not run
+     - 80,098 um2, 59%
+     - ``r23-top-engine-words.rst``

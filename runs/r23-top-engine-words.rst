@@ -72,3 +72,45 @@ does not move the second register to the middle by itself, and its timing-driven
 r20). The engine words need their last register placed by a rule, or a two-cycle path with an assertion that the
 word is steady, which is the next RTL or floorplan step. The second legalization took the worst path from -84.0 to
 -257.3 ps. The picture is ``runs/burin_bm_place_r23.png``.
+
+Run r25: a second repair after the second legalization
+------------------------------------------------------
+
+The second legalization undoes part of the setup repair before it. Run r25 applied the steps that commit f8ffb0f adds
+to the top's placement stage (``repair_after_legalization``: estimate, repair every failing endpoint, legalize) to
+r23's ``3_place.odb`` at eight threads, outside ``make``, with the rest of the stage's checks and reports. The
+steps before it are r23's own, so this is the database that the committed placement stage should give, but a clean
+``make place-burin_bm`` with these scripts has not been run. The pass took 429 s::
+
+    worst slack max -8.2
+    tns max -49.5
+    worst slack min -15.7
+    Design area 80098 um^2 59% utilization.
+    threshold voltage cells: L 73164 R 2113 SL 960
+
+The worst path is still the engine word, now at -8.2 ps: one unbuffered wire of about 355 um from the west top to
+the east top takes 423 ps of it. The path from ``rst_n`` to the core-reset registers (a 943 ps bound) meets with
+583.1 ps to spare. A first trial of the same pass at four threads on the same database gave the same figures. The top
+is within the issue's bound of about -47 ps at placement (scan flops, clock gates, OCV and uncertainty in, ideal
+clocks), as the bank has been since run r12 (+45.5 ps).
+
+Clock tree of r23 in a scratch folder
+-------------------------------------
+
+r23's ``3_place.odb`` (before the second repair) went through ``flow/stitch.tcl`` and ``flow/cts.tcl`` of commit
+a6d45fd (chains cut again by clock leaf, detailed improvement after the split, splits every 80 um, repair of every
+endpoint) at six threads, outside ``make``, in 17 minutes::
+
+    cts: scan chains by clock leaf, lengths 4818 4819 4818 4819 66, links between leaves 14803 before and 1283 after, 122 link buffers removed
+    [INFO RSZ-0038] Inserted 6705 buffers in 3522 nets.
+    [INFO RSZ-0046] Found 3459 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7479 hold buffers.
+    worst slack max SS -143.4
+    worst slack min SS 5.8
+    worst slack max FF 30.8
+    worst slack min FF 0.2
+    tns max -283.4
+    Design area 82684 um^2 61% utilization.
+
+Hold is met at both corners after the tree for the first time at the top, and setup at SS misses by 143.4 ps with
+TNS -283 ps.

@@ -12,7 +12,9 @@ The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run s
 PASS on its GDS (run r12), and `make` rebuilds the same database from the current scripts. The top's spine was
 widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The RTL now keeps
 every unit that talks to both edge columns on one side and registers each crossing (runs r19 to r23, design review
-row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), where one AHB read family of 8 endpoints sits below -84 ps and 23 families with 253 endpoints fail in all. The clock-tree stage cuts the
+row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and
+TNS -49.5 ps with a second repair after the last legalization (r25, the placement stage's committed last steps
+applied to r23's database outside `make`). The clock-tree stage cuts the
 top's chains again by clock leaf, and on r20's placement a five-iteration global route after the tree left 113,622
 of overflow instead of 321,818, along the banks' lower edge. The top has no detailed route, GDS or sign-off run yet.
 See the table and `signoff/pending`.
@@ -31,8 +33,8 @@ See the table and `signoff/pending`.
 | Cells, all levels | about 112,000 | 130,429 at synthesis (16,422 a bank, 64,741 top, commit ef436f1), `QUEUE_DEPTH` 4 | r01, r23 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -257.3 ps, TNS -5.4 ns (open; the AHB engine word, 8 endpoints, then bank write data at -84.0 ps); r22 read -542.6 ps and TNS -5.4 ns (two AHB engine-word families, 29 endpoints), r18 -2,524 ps and -1,450 ns | r22, r23 |
-| Top clock tree, hold after repair | 0 or better | +5.5 ps at SS and -5.7 ps at FF after 8,566 hold buffers (a scratch tree on r20's placement, open); r18's read -84.5 ps at FF after 11,712 | r20 |
+| Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (met; r23's placement with the stage's second repair, outside `make`); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r23, r25 |
+| Top clock tree, hold after repair | 0 or better | +5.8 ps at SS and +0.2 ps at FF after 7,479 hold buffers, setup -143.4 ps at SS (a scratch tree on r23's placement, estimated wires); r18's read -84.5 ps at FF after 11,712 | r20, r23 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,657 flops, PASS (chains cut again by clock leaf) | r20 |
 | Top global route overflow | none | five-iteration probe after the tree: 113,622 on r20's placement, against 321,818 (r18) and 596,664 (r14); the flow's 50-iteration route on r20's tree was stopped in its 19th iteration, unfinished (open) | r18, r20 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
