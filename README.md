@@ -29,7 +29,7 @@ See the table and `signoff/pending`.
 | No unknown control output after reset (Icarus) | none | none in 562 cycles (`make xcheck`, commit ef436f1) | r23 |
 | Coverage, lines and branches | 90% | passes at the top (commit d03ef27, in CI from now on) | r05 |
 | Mutants, bank level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | r03 |
-| Mutants, top level | 26 of 30, 14 of 20 | 25 of 30, control 18 of 20 (open; the survivors are out of reach of the top's ports, design review S8) | sign-off function run on commit c335f7e |
+| Mutants, top level | 26 of 30, 14 of 20 | 25 of 30, control 20 of 20 (open; the survivors are out of reach of the top's ports, design review S8) | sign-off function run on commit ef436f1 |
 | Cells, all levels | about 112,000 | 130,429 at synthesis (16,422 a bank, 64,741 top, commit ef436f1), `QUEUE_DEPTH` 4 | r01, r23 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
