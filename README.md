@@ -9,7 +9,10 @@ gives access to per-ring quotas and counters.
 ![Routed bank, run r12](runs/bm_bank_final_r12.png)
 
 The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run signoff/bm_bank.toml` gives SIGNOFF
-PASS on its GDS (run r12), and `make` rebuilds the same database from the current scripts. The top's spine was
+PASS on its GDS (run r12), and `make` rebuilt the same database from the scripts of commit 6805a3d. The placement and
+tree stages have changed since, with the new steps switched on for the top only. The rebuild has not been repeated,
+and CI's placement of the bank from a clean checkout (commit f8ffb0f) differs from the build's by the orientation of
+one flop, which we have not traced. The top's spine was
 widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The RTL now keeps
 every unit that talks to both edge columns on one side and registers each crossing (runs r19 to r23, design review
 row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and
