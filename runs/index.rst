@@ -252,10 +252,10 @@ detailed routing.
      - ``burin_bm``
      - placement, engine words registered on their way to the middle (commit ef436f1); clock tree and probe in a
        scratch folder
-     - -257.3
-     - -5,412
-     - -15.7
-     - see the record
+     - -257.3 (placed), -143.4 (after the tree)
+     - -5,412 (placed), -283 (after the tree)
+     - +5.8 (SS), +0.2 (FF), after the tree
+     - 31,039 (probe after the tree)
      - not run
      - 80,095 um2, 59%
      - ``r23-top-engine-words.rst``

@@ -114,3 +114,42 @@ endpoint) at six threads, outside ``make``, in 17 minutes::
 
 Hold is met at both corners after the tree for the first time at the top, and setup at SS misses by 143.4 ps with
 TNS -283 ps.
+
+The same five-iteration probe as in runs r18 and r20 then read::
+
+    M2             1480426        496061           33.51%             3 /  2 / 1235
+    M3             2481274        888094           35.79%             1 /  8 / 3834
+    M4             1898889        623798           32.85%             9 /  1 / 11194
+    M5             1825185        518566           28.41%             1 /  4 / 1477
+    M6             1658376        379150           22.86%             8 /  1 / 12272
+    M7             2379866        337053           14.16%             1 /  3 / 1027
+    Total         11724016       3242722           27.66%            23 / 19 / 31039
+    [INFO GRT-0018] Total wirelength: 2085216 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe after the tree stage
+     - r18
+     - r20
+     - r23
+   * - Overflow
+     - 321,818
+     - 113,622
+     - 31,039
+   * - Wire length
+     - 3.01 m
+     - 2.37 m
+     - 2.09 m
+   * - Long-wire buffers
+     - 15,410
+     - 12,038
+     - 6,705
+   * - Hold buffers
+     - 11,712
+     - 8,566
+     - 7,479
+
+The overflow left lies along the banks' lower edge and in the spine below it (``runs/burin_bm_congestion_r23.png``,
+2 um bins, 9,878 bins listed). The flow's global route (50 congestion iterations) was started on this database at
+the end of the session and had not finished when this record was written.

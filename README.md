@@ -18,8 +18,9 @@ every unit that talks to both edge columns on one side and registers each crossi
 row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and
 TNS -49.5 ps with a second repair after the last legalization (r25, the placement stage's committed last steps
 applied to r23's database outside `make`). The clock-tree stage cuts the
-top's chains again by clock leaf, and on r20's placement a five-iteration global route after the tree left 113,622
-of overflow instead of 321,818, along the banks' lower edge. The top has no detailed route, GDS or sign-off run yet.
+top's chains again by clock leaf, splits long wires every 80 um and places their buffers by detailed improvement. On
+r23's placement it met hold at both corners, and a five-iteration global route after it left 31,039 of overflow
+instead of r18's 321,818, along the banks' lower edge. The top has no detailed route, GDS or sign-off run yet.
 See the table and `signoff/pending`.
 
 ## Targets and results
@@ -39,7 +40,7 @@ See the table and `signoff/pending`.
 | Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (met; r23's placement with the stage's second repair, outside `make`); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r23, r25 |
 | Top clock tree, hold after repair | 0 or better | +5.8 ps at SS and +0.2 ps at FF after 7,479 hold buffers, setup -143.4 ps at SS (a scratch tree on r23's placement, estimated wires); r18's read -84.5 ps at FF after 11,712 | r20, r23 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,657 flops, PASS (chains cut again by clock leaf) | r20 |
-| Top global route overflow | none | five-iteration probe after the tree: 113,622 on r20's placement, against 321,818 (r18) and 596,664 (r14); the flow's 50-iteration route on r20's tree was stopped in its 19th iteration, unfinished (open) | r18, r20 |
+| Top global route overflow | none | five-iteration probe after the tree: 31,039 on r23's placement, 113,622 on r20's, against 321,818 (r18) and 596,664 (r14); the flow's 50-iteration route on r20's tree was stopped in its 19th iteration, unfinished (open) | r18, r20, r23 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
