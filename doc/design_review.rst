@@ -173,9 +173,9 @@ interface* now give.
        five-iteration global route then left 5,147 of overflow against 271,559, but after it 321,818 against
        596,664. The tree stage now cuts the top's chains again by clock leaf and places the buffers that split long
        wires by detailed improvement, and on run r20's placement the same probe after the tree read 113,622
-       (8,566 hold buffers instead of 11,712). The remaining overflow lies along the banks' lower edge. The wider
+       (8,566 hold buffers instead of 11,712). With splits every 80 um it read 31,039 on run r23's placement. The remaining overflow lies along the banks' lower edge. The wider
        die makes the die crossings slower (run r18, row S10).
-     - top global route, runs r14, r16, r17, r18 and r20 (open until the route after the tree is clean)
+     - top global route, runs r14, r16, r17, r18, r20, r23 and r24 (open until the route after the tree is clean)
    * - S10
      - Paths that cross the die twice or more in one cycle (runs r18 to r20). A unit that talks to both edge columns
        was split by the placer whenever one piece of logic served both sides: the ring counters' shared adders, the

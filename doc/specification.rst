@@ -429,8 +429,8 @@ been through a sign-off run (run r12). The top's has not. Its first global route
 tree left an overflow of 5,147 against r14's 271,559 (run r18). After the tree the same probe still read 321,818,
 and the wider die made the die crossings slower (at the start of setup repair, WNS -2,760 ps against r14's
 -1,210 ps). Once every unit that talks to both edge columns was kept on one side with its crossings registered, the
-top placed at -8.2 ps (runs r19 to r25), and with the chains cut again by clock leaf after the tree the probe after
-the tree read 113,622 (run r20). The top's outline is still not final, and RTL freeze waits for a top that routes.
+top placed at -8.2 ps (runs r19 to r25). With the chains cut again by clock leaf after the tree and long wires split
+every 80 um, the probe after the tree read 31,039 (run r23). The top's outline is still not final, and RTL freeze waits for a top that routes.
 
 Power
 -----
