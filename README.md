@@ -12,16 +12,15 @@ The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run s
 PASS on its GDS (run r12), and `make` rebuilt the same database from the scripts of commit 6805a3d. The placement and
 tree stages have changed since, with the new steps switched on for the top only. The rebuild has not been repeated,
 and CI's placement of the bank from a clean checkout (commit f8ffb0f) differs from the build's by the orientation of
-one flop, which we have not traced. The top's spine was
-widened to 79.92 um, which takes the placement's own overflow out of its global route (run r18). The RTL now keeps
-every unit that talks to both edge columns on one side and registers each crossing (runs r19 to r23, design review
-row S10). The placed top came from -2,524 ps and -1,450 ns (r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and
-TNS -49.5 ps with a second repair after the last legalization (r25, the placement stage's committed last steps
-applied to r23's database outside `make`). The clock-tree stage cuts the
-top's chains again by clock leaf, splits long wires every 80 um and places their buffers by detailed improvement. On
-r23's placement it met hold at both corners, and a five-iteration global route after it left 31,039 of overflow
-instead of r18's 321,818, along the banks' lower edge. The top has no detailed route, GDS or sign-off run yet.
-See the table and `signoff/pending`.
+one flop, which we have not traced. The top's spine was widened to 79.92 um, which takes the placement's own overflow
+out of its global route (run r18). The RTL now keeps every unit that talks to both edge columns on one side and
+registers each crossing (runs r19 to r23, design review row S10). The placed top came from -2,524 ps and -1,450 ns
+(r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and TNS -49.5 ps with a second repair after the last
+legalization (r25, the placement stage's committed last steps applied to r23's database outside `make`). The
+clock-tree stage cuts the top's chains again by clock leaf, splits long wires every 80 um and places their buffers by
+detailed improvement. On r23's placement it met hold at both corners, and a five-iteration global route after it left
+31,039 of overflow instead of r18's 321,818, along the banks' lower edge. The top has no detailed route, GDS or
+sign-off run yet. See the table and `signoff/pending`.
 
 ## Targets and results
 
