@@ -91,7 +91,7 @@ steps before it are r23's own, so this is the database that the committed placem
 The worst path is still the engine word, now at -8.2 ps: one unbuffered wire of about 355 um from the west top to
 the east top takes 423 ps of it. The path from ``rst_n`` to the core-reset registers (a 943 ps bound) meets with
 583.1 ps to spare. A first trial of the same pass at four threads on the same database gave the same figures. The top
-is within the issue's bound of about -47 ps at placement (scan flops, clock gates, OCV and uncertainty in, ideal
+is within the bound of about -47 ps set for placed timing (scan flops, clock gates, OCV and uncertainty in, ideal
 clocks), as the bank has been since run r12 (+45.5 ps).
 
 Clock tree of r23 in a scratch folder
