@@ -49,7 +49,15 @@ set eco_slew_buffer BUFx4f_ASAP7_75t_L
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M6-M7
-set layer_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# About 3,000 nets cross the spine under the middle banks, which fills its horizontal tracks at the 25% reserve. With
+# 10% above M2, five congestion iterations on r23's clock tree left 7,197 of overflow instead of 31,039, and each
+# iteration took about a minute instead of five.
+set layer_adjustments {M2 0.4 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# The residual overflow lies where the router detours over the banks on M6. The detailed router is left to clear it,
+# and its count is reported.
+set grt_iterations 30
+set grt_allow_congestion 1
+set route_end_iteration 20
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

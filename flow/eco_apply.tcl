@@ -116,7 +116,11 @@ if {[llength $new_cells]} {
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental
+    set congestion_options {}
+    if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+        lappend congestion_options -allow_congestion
+    }
+    global_route -end_incremental {*}$congestion_options
     detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
     set markers 0
     if {[file exists $out_dir/eco_drc.rpt]} {

@@ -16,9 +16,27 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-# The router stops with an error if overflow remains after its congestion iterations.
+# The router stops with an error if overflow remains after its congestion iterations, unless the level allows
+# overflow, which the detailed router then has to clear.
+proc overflow_total {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set total 0
+    foreach amount [regexp -all -inline {overflow:(\d+)} [read $file]] {
+        if {[string is integer $amount]} { incr total $amount }
+    }
+    close $file
+    return $total
+}
+
+set congestion_options [list -congestion_iterations [expr {[info exists grt_iterations] ? $grt_iterations : 50}]]
+if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+    lappend congestion_options -allow_congestion
+}
+file delete $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
+global_route {*}$congestion_options -congestion_report_file $out_dir/congestion.rpt -verbose
+puts "global route: overflow [overflow_total $out_dir/congestion.rpt]"
 
 # REPAIR ON GLOBAL ROUTES
 # Hold is repaired with scan enable free, as after the clock tree.
@@ -33,7 +51,8 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}]
 global_route -start_incremental
 detailed_placement {*}$legalize_options
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+global_route -end_incremental {*}$congestion_options -congestion_report_file $out_dir/congestion_repair.rpt
+puts "global route: overflow after repair [overflow_total $out_dir/congestion_repair.rpt]"
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -11,7 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} { error "no global routes in 5_grt.odb" }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1
+set route_options {}
+if {[info exists route_end_iteration]} {
+    lappend route_options -droute_end_iter $route_end_iteration
+}
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1 {*}$route_options
 set violations [check_antennas -report_file $out_dir/antenna.txt]
 if {$violations} { error "$violations nets break the antenna rules" }
 
