@@ -56,6 +56,9 @@ set layer_adjustments {M2 0.4 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 # The residual overflow lies where the router detours over the banks on M6. The detailed router is left to clear it,
 # and its count is reported.
 set grt_iterations 30
+# After 49 congestion iterations on r23's tree the router dropped one clock net's rule and started again from the
+# first iteration.
+set clock_default_rule 1
 set grt_allow_congestion 1
 set route_end_iteration 20
 

@@ -2,6 +2,20 @@ set routed_block_views 1
 source flow/load.tcl
 source flow/$level.backend.cfg.tcl
 read_db $out_dir/4_cts.odb
+
+# CLOCK RULES
+# Where overflow remains after its iterations, the router drops the rule of one congested clock net and starts its
+# iterations again, which never ended at the top. A level may route its clock nets at the default rule instead.
+if {[info exists clock_default_rule] && $clock_default_rule} {
+    set released 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+    puts "global route: $released clock nets at the default rule"
+}
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
