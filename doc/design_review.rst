@@ -91,13 +91,13 @@ interface* now give.
      - high
      - The ring-state tables and descriptor queues move into the edge columns. The spine holds no macro, and the
        bus uses M2, M4 and M6.
-     - top global route, run r14: the spine still overflows (see S9)
+     - top global route, run r14 (overflow, see S9), run r26 (no overflow)
    * - R12
      - Pin and bus counts were low by about 20%, 1,100 instead of about 1,300.
      - medium
      - Both are planned at about 1,300. The bank's port list has 1,209 pins, 62% of the sites on its 80 um edge at
        every other M3 and M5 track.
-     - bank global route, run r12 (no overflow); top global route not clean yet (S9)
+     - bank global route, run r12 (no overflow); top global route, run r26 (no overflow)
    * - S1
      - Frees had no flow control. Under saturating reads the free hold could overflow a free queue and lose
        indices.
@@ -173,9 +173,14 @@ interface* now give.
        five-iteration global route then left 5,147 of overflow against 271,559, but after it 321,818 against
        596,664. The tree stage now cuts the top's chains again by clock leaf and places the buffers that split long
        wires by detailed improvement, and on run r20's placement the same probe after the tree read 113,622
-       (8,566 hold buffers instead of 11,712). With splits every 80 um it read 31,039 on run r23's placement. The remaining overflow lies along the banks' lower edge. The wider
-       die makes the die crossings slower (run r18, row S10).
-     - top global route, runs r14, r16, r17, r18, r20, r23 and r24 (open until the route after the tree is clean)
+       (8,566 hold buffers instead of 11,712). With splits every 80 um it read 31,039 on run r23's placement. The
+       wider die makes the die crossings slower (run r18, row S10). About 3,000 nets cross the spine under the
+       middle banks. The top's global route now holds back 10% of the tracks above M2 instead of 25%, and routes
+       its clock nets at the default rule, because the router otherwise drops one clock net's rule at a time and
+       starts its iterations again. The flow's route of run r26's tree then ended without overflow after nine
+       congestion iterations.
+     - top global route, runs r14, r16, r17, r18, r20, r23, r24 and r26 (no overflow in r26's global route;
+       detailed route not yet clean)
    * - S10
      - Paths that cross the die twice or more in one cycle (runs r18 to r20). A unit that talks to both edge columns
        was split by the placer whenever one piece of logic served both sides: the ring counters' shared adders, the
@@ -205,6 +210,17 @@ interface* now give.
      - low
      - Listed, not fixed.
      - bench runs quota, stalls, workload
+   * - S12
+     - The link transmit outputs miss their budget after the top's clock tree (-152.9 ps for ``lntx_valid`` at SS
+       alone, run r26). The tree builder clusters clock gates on one tree, up to four within 419 um, so the output
+       gate was clocked from a leaf buffer 306 um away through two wire buffers, and its registers about 190 ps
+       after the register that sets the port budget. One gate edge also sets the ``lntx_ready`` enable check, and
+       the enable logic stands about 180 um from ``lntx_ready``.
+     - high
+     - Open. A trial step in the clock tree stage that feeds each port output gate from a buffer of its own took
+       ``lntx_valid`` to -32.4 ps and the enable check to -22.4 ps (run r26, not merged). The rest needs the control
+       register and enable logic placed near the pins.
+     - run r26 (timing at SS alone after the tree)
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

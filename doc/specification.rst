@@ -430,7 +430,10 @@ tree left an overflow of 5,147 against r14's 271,559 (run r18). After the tree t
 and the wider die made the die crossings slower (at the start of setup repair, WNS -2,760 ps against r14's
 -1,210 ps). Once every unit that talks to both edge columns was kept on one side with its crossings registered, the
 top placed at -8.2 ps (runs r19 to r25). With the chains cut again by clock leaf after the tree and long wires split
-every 80 um, the probe after the tree read 31,039 (run r23). The top's outline is still not final, and RTL freeze waits for a top that routes.
+every 80 um, the probe after the tree read 31,039 (run r23). With 10% of the tracks above M2 held back instead of
+25% and the clock nets at the default rule, the flow's global route after the tree ended without overflow (run r26).
+The top's outline is not final until its detailed route is clean, and RTL freeze waits for that and for the link
+transmit port's budget (design review row S12).
 
 Power
 -----

@@ -270,3 +270,14 @@ detailed routing.
      - not run
      - 80,098 um2, 59%
      - ``r23-top-engine-words.rst``
+   * - r26
+     - both
+     - bank rebuilt by ``make`` to its views and signed off again; top through ``make`` from synthesis to global route
+       (flow of commit c7ea6bf), detailed route in a scratch folder
+     - -8.2 (placed), -144.1 (after the tree), -387.6 (global route, before repair)
+     - -49.5 (placed), -429.7 (after the tree)
+     - +5.1 (SS), -3.6 (FF), after the tree
+     - 0 (flow's global route)
+     - see the record
+     - 82,709 um2, 61% (after the tree)
+     - ``r26-top-route.rst``

@@ -8,19 +8,15 @@ gives access to per-ring quotas and counters.
 
 ![Routed bank, run r12](runs/bm_bank_final_r12.png)
 
-The design is not signed off. The bank (`bm_bank`) is signed off: `signoff run signoff/bm_bank.toml` gives SIGNOFF
-PASS on its GDS (run r12), and `make` rebuilt the same database from the scripts of commit 6805a3d. The placement and
-tree stages have changed since, with the new steps switched on for the top only. The rebuild has not been repeated,
-and CI's placement of the bank from a clean checkout (commit f8ffb0f) differs from the build's by the orientation of
-one flop, which we have not traced. The top's spine was widened to 79.92 um, which takes the placement's own overflow
-out of its global route (run r18). The RTL now keeps every unit that talks to both edge columns on one side and
-registers each crossing (runs r19 to r23, design review row S10). The placed top came from -2,524 ps and -1,450 ns
-(r18) to -257.3 ps and TNS -5.4 ns (r23), and to -8.2 ps and TNS -49.5 ps with a second repair after the last
-legalization (r25, the placement stage's committed last steps applied to r23's database outside `make`). The
-clock-tree stage cuts the top's chains again by clock leaf, splits long wires every 80 um and places their buffers by
-detailed improvement. On r23's placement it met hold at both corners, and a five-iteration global route after it left
-31,039 of overflow instead of r18's 321,818, along the banks' lower edge. The top has no detailed route, GDS or
-sign-off run yet. See the table and `signoff/pending`.
+The design is not signed off. The bank (`bm_bank`) is signed off: `make` rebuilt it with the flow of commit b27d254,
+its views came out byte for byte those of run r12, and `signoff run signoff/bm_bank.toml` gave SIGNOFF PASS on the new
+GDS (run r26). The top went through `make` from synthesis to global route (run r26). It placed at -8.2 ps and TNS
+-49.5 ps, its clock-tree stage met hold at SS (+5.1 ps) and missed it at FF by 3.6 ps, and its global route after the
+tree ended without overflow for the first time, once the clock nets lost their non-default rule and the router held
+back 10% of the tracks above M2 instead of 25%. The top has no detailed route, GDS or sign-off run from `make` yet
+(see run r26's record for the detailed route in a scratch folder). After the tree, the link transmit outputs miss
+their budget by 152.9 ps at SS, because the tree builder clusters clock gates across the die (design review row
+S12). See the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -36,16 +32,16 @@ sign-off run yet. See the table and `signoff/pending`.
 | Cells, all levels | about 112,000 | 130,429 at synthesis (16,422 a bank, 64,741 top, commit ef436f1), `QUEUE_DEPTH` 4 | r01, r23 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (met; r23's placement with the stage's second repair, outside `make`); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r23, r25 |
-| Top clock tree, hold after repair | 0 or better | +5.8 ps at SS and +0.2 ps at FF after 7,479 hold buffers, setup -143.4 ps at SS (a scratch tree on r23's placement, estimated wires); r18's read -84.5 ps at FF after 11,712 | r20, r23 |
-| Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,657 flops, PASS (chains cut again by clock leaf) | r20 |
-| Top global route overflow | none | five-iteration probe after the tree: 31,039 on r23's placement, 113,622 on r20's, against 321,818 (r18) and 596,664 (r14); the flow's 50-iteration route on r20's tree was stopped in its 19th iteration, unfinished (open) | r18, r20, r23 |
+| Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (`make place-burin_bm`, flow of commit f452d4d); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r26 |
+| Top clock tree, hold after repair | 0 or better | +5.1 ps at SS and -3.6 ps at FF after 7,678 hold buffers, setup -144.1 ps and TNS -429.7 ps at SS (`make cts-burin_bm`, estimated wires) | r26 |
+| Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,688 flops, PASS in 225 s of Verilator (the tree of `make cts-burin_bm`, chains cut again by clock leaf) | r26 |
+| Top global route overflow | none | none after nine congestion iterations (the route in the global-route stage of `make`, clock nets at the default rule, 10% reserve above M2); five-iteration probes after the tree read 31,039 (r23), 113,622 (r20) and 321,818 (r18) | r26 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
 | SLVT share | at most 25% of cells | 1.6% in the routed bank, 0.8% in the placed top | r12, r22 |
-| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (flow of commit 4c015d7) | r12 |
+| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, setup +17.6 ps, hold +4.4 ps (`make` rebuild, flow of commit b27d254) | r26 |
 | Top routing, GDS and sign-off run | per the limits | not run: the global route after the tree has not converged, and setup still misses at placement | r20, r23 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
@@ -82,8 +78,9 @@ chains" and "3586 flops, the netlist has 3587"). The other two need the top's fi
 yet, so they have not been seen to fail for their own reasons. On run r12's bank the scan flush found four chains of
 896 and 897 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). On
 run r14's stitched top (a database, not a final netlist) the scan flush passed in 24 minutes of Icarus, and on the
-clock tree of r20's placement, with the chains cut again by clock leaf, in 191 s of Verilator. Flat timing and the
-physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew script is needed.
+clock tree of r20's placement, with the chains cut again by clock leaf, in 191 s of Verilator, and on r26's tree in
+225 s. Flat timing and the physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew
+script is needed.
 
 ## Tools
 
