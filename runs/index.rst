@@ -274,10 +274,10 @@ detailed routing.
      - both
      - bank rebuilt by ``make`` to its views and signed off again; top through ``make`` from synthesis to global route
        (flow of commit c7ea6bf), detailed route in a scratch folder
-     - -8.2 (placed), -144.1 (after the tree), -387.6 (global route, before repair)
-     - -49.5 (placed), -429.7 (after the tree)
+     - -8.2 (placed), -144.1 (after the tree), -370.4 (global route, after its repair)
+     - -49.5 (placed), -429.7 (after the tree), -131,493 (global route)
      - +5.1 (SS), -3.6 (FF), after the tree
      - 0 (flow's global route)
-     - see the record
+     - 16,248 after the second of 20 passes (scratch, unfinished)
      - 82,709 um2, 61% (after the tree)
      - ``r26-top-route.rst``

@@ -28,6 +28,8 @@ on the figures of r25, which applied the same last steps outside ``make``::
     Design area 80098 um^2 59% utilization.
     threshold voltage cells: L 73164 R 2113 SL 960
 
+The picture is ``runs/burin_bm_place_r26.png``.
+
 ``make cts-burin_bm`` stitched five chains (4,818, 4,819, 4,818, 4,819 and 66 flops) and built the trees in 15
 minutes::
 
@@ -70,6 +72,25 @@ in 11 minutes 51 seconds::
 
 This is the top's first global route without overflow. Timed on the global routes, before repair, the worst slacks
 were -402.0 ps (setup) and -84.5 ps (hold), both corners loaded in one session.
+
+The repair on the global routes then took most of the stage's 2 hours 11 minutes: ``repair_design`` about 40 minutes
+(2,461 slew violations, 4,384 buffers in 2,386 nets) and ``repair_timing`` about 70 minutes on 2,460 failing
+endpoints, which left the worst at the enables of clock gates::
+
+    final |       0 |    1649 |      193 |     10 |   148 |    +0.0% | -305.269 |   -41729.1 |  -107744.2 |   1810 | _102253_/ENA
+    global route: overflow after repair 0
+    global route: worst slack max SS -370.4
+    global route: worst slack min SS -56.6
+    global route: worst slack max FF -119.5
+    global route: worst slack min FF -75.9
+    tns max -131492.7
+
+Setup at SS read -144.1 ps and TNS -0.43 ns after the tree, and -370.4 ps and -131 ns on the global routes. Timed on
+``5_grt.odb`` at SS alone, the worst path is still the AHB engine word on its way to the middle of the die
+(``u_ahb_core.word_moved[12]`` to ``returned[12]``). One wire of that path, from ``wire42657`` to ``wire42656``, takes
+640.3 ps on the global routes. The next endpoints are clock gate enables (-305 ps) and the allocator's slots for bank
+3 (-286 ps). Whether the router puts such long wires on the lower layers, and why the clock gate enables lose
+about 300 ps, has not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +173,29 @@ Scan flush
 ``tclsh scripts/scan_flush.tcl burin_bm -netlist build/burin_bm/4_cts.odb -simulator verilator`` on r26's tree::
 
     SCAN FLUSH PASS: 21 chains, lengths 896 897 897 897 896 897 897 897 896 897 897 897 896 897 897 897 4818 4819 4818 4819 66, parity tiiitiiitiiitiiititit (i inverted, t true), 33688 flops, 33946 cycles (225 s)
+
+Detailed route in a scratch folder
+----------------------------------
+
+Because the repair on the global routes took over two hours, r26's tree was also routed globally in a scratch folder
+(/var/cache/burin-bm/p_r26) with the stage's own commands up to the global route and without the repair after it
+(six threads, no overflow after the same route, 10 minutes 44 seconds), and then detailed-routed there with
+``flow/route.tcl`` at six threads, capped at 20 iterations (``route_end_iteration``). The first pass took 39 minutes
+40 seconds and 24.4 GB, and left 48,698 violations. The second took 46 minutes 24 seconds and left 16,248. The
+route was still in its third pass when the session ended, so it has no result, and no GDS or sign-off run followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route pass
+     - Violations
+     - Time
+   * - 0
+     - 48,698
+     - 39 min 40 s
+   * - 1
+     - 16,248
+     - 46 min 24 s
+
+The flow's own detailed route, on ``5_grt.odb`` with the repair, was not started, because two detailed routes of the
+top at about 25 GB each do not fit this machine's 47 GB together.

@@ -42,7 +42,7 @@ S12). See the table and `signoff/pending`.
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
 | SLVT share | at most 25% of cells | 1.6% in the routed bank, 0.8% in the placed top | r12, r22 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, setup +17.6 ps, hold +4.4 ps (`make` rebuild, flow of commit b27d254) | r26 |
-| Top routing, GDS and sign-off run | per the limits | not run: the global route after the tree has not converged, and setup still misses at placement | r20, r23 |
+| Top routing, GDS and sign-off run | per the limits | global route without overflow (`make`); detailed route not clean: a scratch route of the same tree, without the repair after the global route, left 48,698 violations after its first pass and 16,248 after its second, and did not finish; no GDS or sign-off run (open) | r26 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
