@@ -3,6 +3,11 @@ source flow/load.tcl
 source flow/eco_procs.tcl
 source flow/$level.backend.cfg.tcl
 source flow/$level.eco.cfg.tcl
+# A level whose configuration sets eco_skip takes no ECO, and the reason is printed.
+if {[info exists eco_skip]} {
+    puts "eco: round $::env(ECO_ROUND) skipped: $eco_skip"
+    exit
+}
 read_db $out_dir/$::env(ECO_FROM).odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
