@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draws the overflow of a global-route congestion report as a PNG, one pixel a bin."""
+"""Draws the overflow of a global-route congestion report, or the markers of a detailed-route report, as a PNG, one
+pixel a bin."""
 
 import argparse
 import re
@@ -7,6 +8,7 @@ import struct
 import zlib
 
 ENTRY = re.compile(r"violation type: (\w+) congestion.*?overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\)", re.S)
+MARKER = re.compile(r"violation type: ([^\n]+)\n\s*srcs:[^\n]*\n\s*bbox = \(\s*([\d.]+),\s*([\d.]+)\)")
 
 
 def write_png(path, width, height, rows):
@@ -28,9 +30,16 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
+    parser.add_argument("--markers", action="store_true", help="count detailed-route markers instead of overflow")
     args = parser.parse_args()
 
-    entries = ENTRY.findall(open(args.report).read())
+    text = open(args.report).read()
+    if args.markers:
+        entries = [(kind, "1", x, y) for kind, x, y in MARKER.findall(text)]
+        if len(entries) != text.count("violation type:"):
+            raise SystemExit(f"{args.report}: {text.count('violation type:')} markers, {len(entries)} parsed")
+    else:
+        entries = ENTRY.findall(text)
     if not entries:
         raise SystemExit(f"{args.report}: no congestion entries")
     columns = int(args.die[0] / args.bin) + 1
