@@ -443,11 +443,212 @@ if {[info exists improve_after_split] && $improve_after_split} {
     estimate_parasitics -placement
 }
 
+# PORT CLOCK GATES
+# The tree builder clusters clock gates as it does macros, up to the die's width apart, so the gate of a port's output
+# registers can hang on a long wire from a leaf in the middle of the die. Such a gate's clock sets two port budgets at
+# once, because the ready input must reach its enable before that edge and the outputs leave from registers clocked
+# after it. Each listed gate is moved beside the root buffer of its own tree, together with the cell that drives its
+# enable alone, and gets a clock buffer of its own, fed from the ungated tree. The net is chosen first for the gate's
+# present arrival, then again for the arrival that splits the difference between the enable's slack and the worst
+# output slack of the registers behind the gate.
+if {[info exists port_clock_gates]} {
+    proc gate_registers {gate} {
+        set pins {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[$inst findITerm SI] ne "NULL"} {
+                        lappend pins [get_pins [pin_name $iterm]]
+                    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+        return $pins
+    }
+
+    # Each search frees the paths of the one before, so a slack is read as soon as its path is found.
+    proc gate_slacks {gate} {
+        set path [lindex [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max] 0]
+        set enable [get_property $path slack]
+        set path [lindex [find_timing_paths -from [gate_registers $gate] -to [all_outputs] -path_delay max \
+            -sort_by_slack] 0]
+        return [list $enable [get_property $path slack]]
+    }
+
+    # A clock buffer left without a load is removed, up to the first one that still drives something.
+    proc remove_unloaded {net} {
+        while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            if {[$driver findITerm A] eq "NULL"} break
+            set upstream [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $upstream
+        }
+    }
+
+    # The cell that drives the enable alone, with the buffers between it and the gate.
+    proc enable_driver {gate} {
+        set net [[$gate findITerm ENA] getNet]
+        set buffers {}
+        while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {[$driver findITerm CLK] ne "NULL"} break
+            if {![string match BUF* [[$driver getMaster] getName]]} { return [list $driver $net $buffers] }
+            lappend buffers $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        return {}
+    }
+
+    set gate_targets {}
+    foreach name $port_clock_gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} { error "port clock gate $name not found" }
+        set clock [$gate findITerm CLK]
+        dict set gate_targets $name [clock_arrival $clock]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        lassign [$root getLocation] x y
+        puts [format "cts: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside %s" $name \
+            [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y] [$root getName]]
+        $gate setLocation $x $y
+        set enable [enable_driver $gate]
+        if {[llength $enable]} {
+            lassign $enable driver driver_net buffers
+            [$gate findITerm ENA] disconnect
+            foreach buffer $buffers {
+                set net [[$buffer findITerm Y] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            [$gate findITerm ENA] connect $driver_net
+            $driver setLocation $x $y
+            puts "cts: [$driver getName] moved beside it, [llength $buffers] buffers removed"
+        }
+        set old_net [$clock getNet]
+        $clock disconnect
+        remove_unloaded $old_net
+    }
+
+    estimate_parasitics -placement
+    set candidates {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
+            }
+        }
+    }
+
+    proc refeed {entry choice suffix} {
+        lassign $entry gate buffer repeaters
+        [$buffer findITerm A] disconnect
+        foreach {repeater net} $repeaters {
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $net
+        }
+        lassign [$buffer getLocation] x y
+        return [list $gate $buffer [feed $buffer $choice $x $y [$buffer getName]_$suffix] $choice]
+    }
+
+    set gate_buffers {}
+    foreach name $port_clock_gates {
+        set gate [$block findInst $name]
+        lassign [$gate getLocation] x y
+        set index [llength $gate_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_gate_$index]
+        set output [odb::dbNet_create $block clknet_gate_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        [$gate findITerm CLK] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set choice [nearest_net $candidates [dict get $gate_targets $name] $x $y]
+        lappend gate_buffers [list $gate $buffer [feed $buffer $choice $x $y clkrep_gate_${index}_0] $choice]
+    }
+
+    # The choice is made up to three times, as the wire to a far net is only known once placed, and the best is kept.
+    set current {}
+    set best {}
+    foreach entry $gate_buffers { dict set current [lindex $entry 0] $entry }
+    for {set pass 1} {$pass <= 3 && [llength $gate_buffers]} {incr pass} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+        set next {}
+        foreach entry $gate_buffers {
+            lassign $entry gate buffer repeaters choice
+            set arrival [clock_arrival [$gate findITerm CLK]]
+            lassign [gate_slacks $gate] enable output
+            puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps" [$gate getName] \
+                $arrival $enable $output]
+            set worst [expr {min($enable, $output)}]
+            if {![dict exists $best $gate] || $worst > [lindex [dict get $best $gate] 0]} {
+                dict set best $gate [list $worst $choice]
+            }
+            set shift [expr {($output - $enable) / 2}]
+            if {abs($shift) <= $macro_clock_window || $pass == 3} continue
+            # The net is aimed at by the error of the present one against its estimate.
+            lassign [$buffer getLocation] x y
+            lassign $choice net driver
+            foreach candidate $candidates {
+                if {[lindex $candidate 0] eq $net} { set estimate [lindex $candidate 1] }
+            }
+            set estimate [expr {$estimate + [repeater_count $driver $x $y] * $macro_clock_repeater_delay}]
+            set target [expr {$estimate + $shift}]
+            set entry [refeed $entry [nearest_net $candidates $target $x $y] $pass]
+            dict set current $gate $entry
+            lappend next $entry
+        }
+        set gate_buffers $next
+    }
+
+    set placed_gates {}
+    set changed 0
+    dict for {gate entry} $current {
+        set choice [lindex [dict get $best $gate] 1]
+        if {[lindex $entry 3 0] ne [lindex $choice 0]} {
+            set entry [refeed $entry $choice best]
+            set changed 1
+        }
+        lassign $entry gate buffer repeaters
+        lappend placed_gates $gate $buffer
+        foreach {repeater net} $repeaters { lappend placed_gates $repeater }
+    }
+    if {$changed} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+    }
+    dict for {gate entry} $current {
+        lassign [gate_slacks $gate] enable output
+        puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, kept" [$gate getName] \
+            [clock_arrival [$gate findITerm CLK]] $enable $output]
+    }
+
+    # The gates and their feeds stay put through repair and legalization, and are released at the end.
+    foreach inst $placed_gates { $inst setPlacementStatus FIRM }
+}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
 # The margin covers most of the skew that the routed clock wires add to the estimate here (about 30 ps at FF), so
 # that little hold repair is left for the global routes, where it is slow.
 repair_timing -hold -hold_margin $clock_tree_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement {*}$legalize_options
+if {[info exists placed_gates]} {
+    foreach inst $placed_gates { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 global_connect
 check_supply_pins
