@@ -16,6 +16,11 @@ set macro_clock_window 20.0
 set macro_clock_reach 40.0
 # Gates of the output ports' registers, whose enable comes from the port's ready. Each gets its own clock buffer.
 set port_clock_gates {u_output_lntx.u_output_gate.icg u_output_dmar.u_output_gate.icg}
+# Their registers are kept this close to the mean arrival at SS and FF. Sign-off allows 5% of the period (47 ps), and
+# the rest is left for the routed clock wires.
+set port_clock_window 30.0
+# A gate is fed again only for a shift above this.
+set port_clock_step 5.0
 # A BUFx12f repeater and 40 um of clock wire at SS, as estimated at placement.
 set macro_clock_repeater_delay 20.0
 # The bank's mean register clock arrival at SS behind its clk pin (r12's clock tree: 263.8 ps), by which its pin is

@@ -451,6 +451,10 @@ if {[info exists improve_after_split] && $improve_after_split} {
 # enable alone, and gets a clock buffer of its own, fed from the ungated tree. The net is chosen first for the gate's
 # present arrival, then again for the arrival that splits the difference between the enable's slack and the worst
 # output slack of the registers behind the gate.
+# The port budgets count from the register nearest the mean arrival, and sign-off holds every register on a port path
+# within 5% of the period of that mean at each corner. The shift is therefore held so that the gate's registers stay
+# within port_clock_window of the mean, late at SS and early at FF, and the SDC is read again afterwards so that the
+# reference register is picked on the finished tree.
 if {[info exists port_clock_gates]} {
     proc gate_registers {gate} {
         set pins {}
@@ -471,6 +475,34 @@ if {[info exists port_clock_gates]} {
             set nets $next
         }
         return $pins
+    }
+
+    # Mean late and early arrival of the clk registers, gates and macros left out.
+    proc register_means {} {
+        set late 0.0
+        set early 0.0
+        set count 0
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set master [[[$pin instance] cell] name]
+            if {$master in [concat $::level_macros $::level_blocks] || [string match ICG* $master]} continue
+            set late [expr {$late + [get_property $pin arrival_max_rise]}]
+            set early [expr {$early + [get_property $pin arrival_min_rise]}]
+            incr count
+        }
+        return [list [expr {$late / $count}] [expr {$early / $count}]]
+    }
+
+    # Lowest and highest offset of the gate's registers from the means, late then early.
+    proc gate_offsets {gate means} {
+        lassign $means late_mean early_mean
+        set late {}
+        set early {}
+        foreach pin [gate_registers $gate] {
+            lappend late [expr {[get_property $pin arrival_max_rise] - $late_mean}]
+            lappend early [expr {[get_property $pin arrival_min_rise] - $early_mean}]
+        }
+        return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] \
+            [tcl::mathfunc::max {*}$early]]
     }
 
     # Each search frees the paths of the one before, so a slack is read as soon as its path is found.
@@ -581,25 +613,38 @@ if {[info exists port_clock_gates]} {
     }
 
     # The choice is made up to three times, as the wire to a far net is only known once placed, and the best is kept.
+    # A shift at the gate moves its registers by less at FF than at SS, in the ratio of the two mean arrivals.
     set current {}
     set best {}
     foreach entry $gate_buffers { dict set current [lindex $entry 0] $entry }
     for {set pass 1} {$pass <= 3 && [llength $gate_buffers]} {incr pass} {
         detailed_placement {*}$legalize_options
         estimate_parasitics -placement
+        set means [register_means]
+        set ratio [expr {[lindex $means 1] / [lindex $means 0]}]
         set next {}
         foreach entry $gate_buffers {
             lassign $entry gate buffer repeaters choice
             set arrival [clock_arrival [$gate findITerm CLK]]
             lassign [gate_slacks $gate] enable output
-            puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps" [$gate getName] \
-                $arrival $enable $output]
-            set worst [expr {min($enable, $output)}]
+            lassign [gate_offsets $gate $means] late_low late_high early_low early_high
+            puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, registers %+.1f to\
+                %+.1f ps from the mean at SS, %+.1f to %+.1f ps at FF" [$gate getName] $arrival $enable $output \
+                $late_low $late_high $early_low $early_high]
+            set lowest [expr {max(-$port_clock_window - $late_low, (-$port_clock_window - $early_low) / $ratio)}]
+            set highest [expr {min($port_clock_window - $late_high, ($port_clock_window - $early_high) / $ratio)}]
+            set outside [expr {max(0.0, $lowest, -$highest)}]
+            set worst [expr {min($enable, $output) - 10 * $outside}]
             if {![dict exists $best $gate] || $worst > [lindex [dict get $best $gate] 0]} {
                 dict set best $gate [list $worst $choice]
             }
             set shift [expr {($output - $enable) / 2}]
-            if {abs($shift) <= $macro_clock_window || $pass == 3} continue
+            if {$lowest <= $highest} {
+                set shift [expr {min(max($shift, $lowest), $highest)}]
+            } else {
+                set shift [expr {($lowest + $highest) / 2}]
+            }
+            if {abs($shift) <= $port_clock_step || $pass == 3} continue
             # The net is aimed at by the error of the present one against its estimate.
             lassign [$buffer getLocation] x y
             lassign $choice net driver
@@ -631,14 +676,23 @@ if {[info exists port_clock_gates]} {
         detailed_placement {*}$legalize_options
         estimate_parasitics -placement
     }
+    set means [register_means]
     dict for {gate entry} $current {
         lassign [gate_slacks $gate] enable output
-        puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, kept" [$gate getName] \
-            [clock_arrival [$gate findITerm CLK]] $enable $output]
+        lassign [gate_offsets $gate $means] late_low late_high early_low early_high
+        puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, registers %+.1f to %+.1f\
+            ps at SS, %+.1f to %+.1f ps at FF, kept" [$gate getName] [clock_arrival [$gate findITerm CLK]] $enable \
+            $output $late_low $late_high $early_low $early_high]
     }
 
     # The gates and their feeds stay put through repair and legalization, and are released at the end.
     foreach inst $placed_gates { $inst setPlacementStatus FIRM }
+
+    read_sdc constraints/$design.func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    puts [format "cts: mean register clock arrival %.1f ps at SS and %.1f ps at FF" {*}[register_means]]
 }
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
