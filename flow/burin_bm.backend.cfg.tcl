@@ -19,8 +19,12 @@ set port_clock_gates {u_output_lntx.u_output_gate.icg u_output_dmar.u_output_gat
 # Their registers are kept this close to the mean arrival at SS and FF. Sign-off allows 5% of the period (47 ps), and
 # the rest is left for the routed clock wires.
 set port_clock_window 30.0
-# A gate is fed again only for a shift above this.
+# A gate or leaf is fed again only for a shift above this.
 set port_clock_step 5.0
+# Inputs whose capture registers sit on the ungated tree. A leaf of theirs later than port_leaf_late behind the mean
+# at SS is fed again.
+set port_clock_inputs {lnrx_* dmaw_*}
+set port_leaf_late 10.0
 # A BUFx12f repeater and 40 um of clock wire at SS, as estimated at placement.
 set macro_clock_repeater_delay 20.0
 # The bank's mean register clock arrival at SS behind its clk pin (r12's clock tree: 263.8 ps), by which its pin is

@@ -443,6 +443,33 @@ if {[info exists improve_after_split] && $improve_after_split} {
     estimate_parasitics -placement
 }
 
+# Mean late and early arrival of the clk registers, gates and macros left out.
+proc register_means {} {
+    set late 0.0
+    set early 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [[[$pin instance] cell] name]
+        if {$master in [concat $::level_macros $::level_blocks] || [string match ICG* $master]} continue
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        incr count
+    }
+    return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# A clock buffer left without a load is removed, up to the first one that still drives something.
+proc remove_unloaded {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {[$driver findITerm A] eq "NULL"} break
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 # PORT CLOCK GATES
 # The tree builder clusters clock gates as it does macros, up to the die's width apart, so the gate of a port's output
 # registers can hang on a long wire from a leaf in the middle of the die. Such a gate's clock sets two port budgets at
@@ -477,21 +504,6 @@ if {[info exists port_clock_gates]} {
         return $pins
     }
 
-    # Mean late and early arrival of the clk registers, gates and macros left out.
-    proc register_means {} {
-        set late 0.0
-        set early 0.0
-        set count 0
-        foreach pin [all_registers -clock clk -clock_pins] {
-            set master [[[$pin instance] cell] name]
-            if {$master in [concat $::level_macros $::level_blocks] || [string match ICG* $master]} continue
-            set late [expr {$late + [get_property $pin arrival_max_rise]}]
-            set early [expr {$early + [get_property $pin arrival_min_rise]}]
-            incr count
-        }
-        return [list [expr {$late / $count}] [expr {$early / $count}]]
-    }
-
     # Lowest and highest offset of the gate's registers from the means, late then early.
     proc gate_offsets {gate means} {
         lassign $means late_mean early_mean
@@ -512,18 +524,6 @@ if {[info exists port_clock_gates]} {
         set path [lindex [find_timing_paths -from [gate_registers $gate] -to [all_outputs] -path_delay max \
             -sort_by_slack] 0]
         return [list $enable [get_property $path slack]]
-    }
-
-    # A clock buffer left without a load is removed, up to the first one that still drives something.
-    proc remove_unloaded {net} {
-        while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-            set driver [[lindex [$net getITerms] 0] getInst]
-            if {[$driver findITerm A] eq "NULL"} break
-            set upstream [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            set net $upstream
-        }
     }
 
     # The cell that drives the enable alone, with the buffers between it and the gate.
@@ -687,7 +687,167 @@ if {[info exists port_clock_gates]} {
 
     # The gates and their feeds stay put through repair and legalization, and are released at the end.
     foreach inst $placed_gates { $inst setPlacementStatus FIRM }
+}
 
+# PORT INPUT LEAVES
+# A leaf of the ungated tree that clocks the capture registers of a port input late makes the input late against the
+# reference register, and hold repair then strings delay cells on the input, which are about twice as slow at SS as
+# at FF. On r26's tree two lnrx leaves hung 30 to 43 um from clkbuf_5_20_0_clk_regs, 40 ps after the other lnrx leaves
+# at SS, and lnrx_data[58] took eight BUFx2 (234 ps at SS) on its 10 um from pin to register. Each leaf whose registers
+# are later than port_leaf_late behind the mean is fed again, as the macro clock pins are, from the net of the ungated
+# tree that brings them back to the mean.
+if {[info exists port_clock_inputs]} {
+    set leaves [dict create]
+    foreach pin [get_fanout -from [get_ports $port_clock_inputs -filter "direction == input"] -flat -endpoints_only] {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
+        if {[$inst findITerm SI] eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        dict set leaves [$net getName] $driver
+    }
+
+    proc leaf_offset {net means} {
+        set offsets {}
+        foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
+                lappend offsets [expr {[clock_arrival $iterm] - [lindex $means 0]}]
+            }
+        }
+        return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    }
+
+    set candidates {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
+            }
+        }
+    }
+
+    # A leaf is fed straight from a net of buffers whose driver stands within macro_clock_reach, never from its own
+    # net. The arrival is read at the net's load nearest the leaf, so that its wire and slew are allowed for. A repeater
+    # on a long, loaded net arrived 65 ps after the estimate that the macro clock pins use.
+    proc leaf_choice {candidates target buffer} {
+        set output [[$buffer findITerm Y] getNet]
+        lassign [$buffer getLocation] x y
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net arrival driver
+            if {$net eq $output || [repeater_count $driver $x $y] > 0} continue
+            set nearest ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getInst] findITerm SI] ne "NULL"} {
+                    set nearest ""
+                    break
+                }
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                if {$nearest eq "" || $gap < $nearest} {
+                    set nearest $gap
+                    set arrival [clock_arrival $iterm]
+                }
+            }
+            if {$nearest eq ""} continue
+            set error [expr {abs($arrival - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best [list $net $driver]
+                set best_error $error
+            }
+        }
+        if {$best eq ""} { return [nearest_net $candidates $target $x $y] }
+        return $best
+    }
+
+    proc refeed_leaf {entry choice suffix} {
+        lassign $entry name buffer offset target repeaters
+        [$buffer findITerm A] disconnect
+        foreach {repeater net} $repeaters {
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $net
+        }
+        lassign [$buffer getLocation] x y
+        return [list $name $buffer $offset $target [feed $buffer $choice $x $y clkrep_leaf_$suffix] $choice]
+    }
+
+    set means [register_means]
+    set fed_leaves {}
+    dict for {name buffer} $leaves {
+        set offset [leaf_offset $name $means]
+        if {$offset <= $port_leaf_late} continue
+        set target [expr {[clock_arrival [$buffer findITerm A]] - $offset}]
+        set old_nets($name) [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        lassign [$buffer getLocation] x y
+        set index [llength $fed_leaves]
+        set choice [leaf_choice $candidates $target $buffer]
+        lappend fed_leaves [list $name $buffer $offset $target [feed $buffer $choice $x $y clkrep_leaf_${index}_a] \
+            $choice]
+    }
+
+    # The wire to the new net is only known once placed, so the choice is made a second time. The better one is
+    # kept, or the old net where neither brought the leaf nearer the mean.
+    detailed_placement {*}$legalize_options
+    estimate_parasitics -placement
+    set means [register_means]
+    set first {}
+    set second {}
+    set index 0
+    foreach entry $fed_leaves {
+        lassign $entry name buffer offset target repeaters choice
+        set error [leaf_offset $name $means]
+        lappend first [list $error $entry]
+        if {abs($error) > $port_clock_step} {
+            set entry [refeed_leaf $entry [leaf_choice $candidates [expr {$target - $error}] $buffer] ${index}_b]
+        }
+        lappend second $entry
+        incr index
+    }
+    detailed_placement {*}$legalize_options
+    estimate_parasitics -placement
+    set means [register_means]
+    set changed 0
+    set index 0
+    foreach entry $second previous $first {
+        lassign $previous error entry_first
+        lassign $entry name buffer offset
+        set now [leaf_offset $name $means]
+        if {abs($offset) <= min(abs($error), abs($now))} {
+            [$buffer findITerm A] disconnect
+            foreach {repeater net} [lindex $entry 4] {
+                odb::dbInst_destroy $repeater
+                odb::dbNet_destroy $net
+            }
+            [$buffer findITerm A] connect $old_nets($name)
+            set changed 1
+            puts [format "cts: %s left on %s, registers %+.1f ps from the mean at SS" $name \
+                [$old_nets($name) getName] $offset]
+            incr index
+            continue
+        }
+        if {abs($error) < abs($now)} {
+            set entry [refeed_leaf $entry [lindex $entry_first 5] ${index}_c]
+            set changed 1
+            set now $error
+        }
+        remove_unloaded $old_nets($name)
+        puts [format "cts: %s fed from %s, registers %+.1f ps from the mean at SS, were %+.1f ps" $name \
+            [[lindex $entry 5 0] getName] $now $offset]
+        incr index
+    }
+    if {$changed} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+    }
+}
+
+# The SDC is read again, so that the port budgets count from the register nearest the mean on the finished tree.
+if {[info exists port_clock_gates] || [info exists port_clock_inputs]} {
     read_sdc constraints/$design.func.sdc
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
