@@ -813,6 +813,7 @@ if {[info exists port_clock_inputs]} {
     set means [register_means]
     set changed 0
     set index 0
+    set unloaded {}
     foreach entry $second previous $first {
         lassign $previous error entry_first
         lassign $entry name buffer offset
@@ -835,10 +836,16 @@ if {[info exists port_clock_inputs]} {
             set changed 1
             set now $error
         }
-        remove_unloaded $old_nets($name)
+        lappend unloaded [$old_nets($name) getName]
         puts [format "cts: %s fed from %s, registers %+.1f ps from the mean at SS, were %+.1f ps" $name \
             [[lindex $entry 5 0] getName] $now $offset]
         incr index
+    }
+
+    # Old nets are cleared only now, because two leaves may have shared one.
+    foreach name [lsort -unique $unloaded] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { remove_unloaded $net }
     }
     if {$changed} {
         detailed_placement {*}$legalize_options
