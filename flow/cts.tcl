@@ -443,11 +443,433 @@ if {[info exists improve_after_split] && $improve_after_split} {
     estimate_parasitics -placement
 }
 
+# Mean late and early arrival of the clk registers, gates and macros left out.
+proc register_means {} {
+    set late 0.0
+    set early 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [[[$pin instance] cell] name]
+        if {$master in [concat $::level_macros $::level_blocks] || [string match ICG* $master]} continue
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        incr count
+    }
+    return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# A clock buffer left without a load is removed, up to the first one that still drives something.
+proc remove_unloaded {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {[$driver findITerm A] eq "NULL"} break
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# PORT CLOCK GATES
+# The tree builder clusters clock gates as it does macros, up to the die's width apart, so the gate of a port's output
+# registers can hang on a long wire from a leaf in the middle of the die. Such a gate's clock sets two port budgets at
+# once, because the ready input must reach its enable before that edge and the outputs leave from registers clocked
+# after it. Each listed gate is moved beside the root buffer of its own tree, together with the cell that drives its
+# enable alone, and gets a clock buffer of its own, fed from the ungated tree. The net is chosen first for the gate's
+# present arrival, then again for the arrival that splits the difference between the enable's slack and the worst
+# output slack of the registers behind the gate.
+# The port budgets count from the register nearest the mean arrival, and sign-off holds every register on a port path
+# within 5% of the period of that mean at each corner. The shift is therefore held so that the gate's registers stay
+# within port_clock_window of the mean, late at SS and early at FF, and the SDC is read again afterwards so that the
+# reference register is picked on the finished tree.
+if {[info exists port_clock_gates]} {
+    proc gate_registers {gate} {
+        set pins {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[$inst findITerm SI] ne "NULL"} {
+                        lappend pins [get_pins [pin_name $iterm]]
+                    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+        return $pins
+    }
+
+    # Lowest and highest offset of the gate's registers from the means, late then early.
+    proc gate_offsets {gate means} {
+        lassign $means late_mean early_mean
+        set late {}
+        set early {}
+        foreach pin [gate_registers $gate] {
+            lappend late [expr {[get_property $pin arrival_max_rise] - $late_mean}]
+            lappend early [expr {[get_property $pin arrival_min_rise] - $early_mean}]
+        }
+        return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] \
+            [tcl::mathfunc::max {*}$early]]
+    }
+
+    # Each search frees the paths of the one before, so a slack is read as soon as its path is found.
+    proc gate_slacks {gate} {
+        set path [lindex [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max] 0]
+        set enable [get_property $path slack]
+        set path [lindex [find_timing_paths -from [gate_registers $gate] -to [all_outputs] -path_delay max \
+            -sort_by_slack] 0]
+        return [list $enable [get_property $path slack]]
+    }
+
+    # The cell that drives the enable alone, with the buffers between it and the gate.
+    proc enable_driver {gate} {
+        set net [[$gate findITerm ENA] getNet]
+        set buffers {}
+        while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {[$driver findITerm CLK] ne "NULL"} break
+            if {![string match BUF* [[$driver getMaster] getName]]} { return [list $driver $net $buffers] }
+            lappend buffers $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        return {}
+    }
+
+    set gate_targets {}
+    foreach name $port_clock_gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} { error "port clock gate $name not found" }
+        set clock [$gate findITerm CLK]
+        dict set gate_targets $name [clock_arrival $clock]
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        lassign [$root getLocation] x y
+        puts [format "cts: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside %s" $name \
+            [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y] [$root getName]]
+        $gate setLocation $x $y
+        set enable [enable_driver $gate]
+        if {[llength $enable]} {
+            lassign $enable driver driver_net buffers
+            [$gate findITerm ENA] disconnect
+            foreach buffer $buffers {
+                set net [[$buffer findITerm Y] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            [$gate findITerm ENA] connect $driver_net
+            $driver setLocation $x $y
+            puts "cts: [$driver getName] moved beside it, [llength $buffers] buffers removed"
+        }
+        set old_net [$clock getNet]
+        $clock disconnect
+        remove_unloaded $old_net
+    }
+
+    estimate_parasitics -placement
+    set candidates {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
+            }
+        }
+    }
+
+    proc refeed {entry choice suffix} {
+        lassign $entry gate buffer repeaters
+        [$buffer findITerm A] disconnect
+        foreach {repeater net} $repeaters {
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $net
+        }
+        lassign [$buffer getLocation] x y
+        return [list $gate $buffer [feed $buffer $choice $x $y [$buffer getName]_$suffix] $choice]
+    }
+
+    set gate_buffers {}
+    foreach name $port_clock_gates {
+        set gate [$block findInst $name]
+        lassign [$gate getLocation] x y
+        set index [llength $gate_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_gate_$index]
+        set output [odb::dbNet_create $block clknet_gate_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        [$gate findITerm CLK] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set choice [nearest_net $candidates [dict get $gate_targets $name] $x $y]
+        lappend gate_buffers [list $gate $buffer [feed $buffer $choice $x $y clkrep_gate_${index}_0] $choice]
+    }
+
+    # The choice is made up to three times, as the wire to a far net is only known once placed, and the best is kept.
+    # A shift at the gate moves its registers by less at FF than at SS, in the ratio of the two mean arrivals.
+    set current {}
+    set best {}
+    foreach entry $gate_buffers { dict set current [lindex $entry 0] $entry }
+    for {set pass 1} {$pass <= 3 && [llength $gate_buffers]} {incr pass} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+        set means [register_means]
+        set ratio [expr {[lindex $means 1] / [lindex $means 0]}]
+        set next {}
+        foreach entry $gate_buffers {
+            lassign $entry gate buffer repeaters choice
+            set arrival [clock_arrival [$gate findITerm CLK]]
+            lassign [gate_slacks $gate] enable output
+            lassign [gate_offsets $gate $means] late_low late_high early_low early_high
+            puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, registers %+.1f to\
+                %+.1f ps from the mean at SS, %+.1f to %+.1f ps at FF" [$gate getName] $arrival $enable $output \
+                $late_low $late_high $early_low $early_high]
+            set lowest [expr {max(-$port_clock_window - $late_low, (-$port_clock_window - $early_low) / $ratio)}]
+            set highest [expr {min($port_clock_window - $late_high, ($port_clock_window - $early_high) / $ratio)}]
+            set outside [expr {max(0.0, $lowest, -$highest)}]
+            set worst [expr {min($enable, $output) - 10 * $outside}]
+            if {![dict exists $best $gate] || $worst > [lindex [dict get $best $gate] 0]} {
+                dict set best $gate [list $worst $choice]
+            }
+            set shift [expr {($output - $enable) / 2}]
+            if {$lowest <= $highest} {
+                set shift [expr {min(max($shift, $lowest), $highest)}]
+            } else {
+                set shift [expr {($lowest + $highest) / 2}]
+            }
+            if {abs($shift) <= $port_clock_step || $pass == 3} continue
+            # The net is aimed at by the error of the present one against its estimate.
+            lassign [$buffer getLocation] x y
+            lassign $choice net driver
+            foreach candidate $candidates {
+                if {[lindex $candidate 0] eq $net} { set estimate [lindex $candidate 1] }
+            }
+            set estimate [expr {$estimate + [repeater_count $driver $x $y] * $macro_clock_repeater_delay}]
+            set target [expr {$estimate + $shift}]
+            set entry [refeed $entry [nearest_net $candidates $target $x $y] $pass]
+            dict set current $gate $entry
+            lappend next $entry
+        }
+        set gate_buffers $next
+    }
+
+    set placed_gates {}
+    set changed 0
+    dict for {gate entry} $current {
+        set choice [lindex [dict get $best $gate] 1]
+        if {[lindex $entry 3 0] ne [lindex $choice 0]} {
+            set entry [refeed $entry $choice best]
+            set changed 1
+        }
+        lassign $entry gate buffer repeaters
+        lappend placed_gates $gate $buffer
+        foreach {repeater net} $repeaters { lappend placed_gates $repeater }
+    }
+    if {$changed} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+    }
+    set means [register_means]
+    dict for {gate entry} $current {
+        lassign [gate_slacks $gate] enable output
+        lassign [gate_offsets $gate $means] late_low late_high early_low early_high
+        puts [format "cts: %s clocked at %.1f ps, enable slack %.1f ps, output slack %.1f ps, registers %+.1f to %+.1f\
+            ps at SS, %+.1f to %+.1f ps at FF, kept" [$gate getName] [clock_arrival [$gate findITerm CLK]] $enable \
+            $output $late_low $late_high $early_low $early_high]
+    }
+
+    # The gates and their feeds stay put through repair and legalization, and are released at the end.
+    foreach inst $placed_gates { $inst setPlacementStatus FIRM }
+}
+
+# PORT INPUT LEAVES
+# A leaf of the ungated tree that clocks the capture registers of a port input late makes the input late against the
+# reference register, and hold repair then strings delay cells on the input, which are about twice as slow at SS as
+# at FF. On r26's tree two lnrx leaves hung 30 to 43 um from clkbuf_5_20_0_clk_regs, 40 ps after the other lnrx leaves
+# at SS, and lnrx_data[58] took eight BUFx2 (234 ps at SS) on its 10 um from pin to register. Each leaf whose registers
+# are later than port_leaf_late behind the mean is fed again, as the macro clock pins are, from the net of the ungated
+# tree that brings them back to the mean.
+if {[info exists port_clock_inputs]} {
+    set leaves [dict create]
+    foreach pin [get_fanout -from [get_ports $port_clock_inputs -filter "direction == input"] -flat -endpoints_only] {
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
+        if {[$inst findITerm SI] eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        dict set leaves [$net getName] $driver
+    }
+
+    proc leaf_offset {net means} {
+        set offsets {}
+        foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
+                lappend offsets [expr {[clock_arrival $iterm] - [lindex $means 0]}]
+            }
+        }
+        return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    }
+
+    set candidates {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
+            }
+        }
+    }
+
+    # A leaf is fed straight from a net of buffers whose driver stands within macro_clock_reach, never from its own
+    # net. The arrival is read at the net's load nearest the leaf, so that its wire and slew are allowed for. A repeater
+    # on a long, loaded net arrived 65 ps after the estimate that the macro clock pins use.
+    proc leaf_choice {candidates target buffer} {
+        set output [[$buffer findITerm Y] getNet]
+        lassign [$buffer getLocation] x y
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate net arrival driver
+            if {$net eq $output || [repeater_count $driver $x $y] > 0} continue
+            set nearest ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getInst] findITerm SI] ne "NULL"} {
+                    set nearest ""
+                    break
+                }
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+                if {$nearest eq "" || $gap < $nearest} {
+                    set nearest $gap
+                    set arrival [clock_arrival $iterm]
+                }
+            }
+            if {$nearest eq ""} continue
+            set error [expr {abs($arrival - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best [list $net $driver]
+                set best_error $error
+            }
+        }
+        if {$best eq ""} { return [nearest_net $candidates $target $x $y] }
+        return $best
+    }
+
+    proc refeed_leaf {entry choice suffix} {
+        lassign $entry name buffer offset target repeaters
+        [$buffer findITerm A] disconnect
+        foreach {repeater net} $repeaters {
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $net
+        }
+        lassign [$buffer getLocation] x y
+        return [list $name $buffer $offset $target [feed $buffer $choice $x $y clkrep_leaf_$suffix] $choice]
+    }
+
+    set means [register_means]
+    set fed_leaves {}
+    dict for {name buffer} $leaves {
+        set offset [leaf_offset $name $means]
+        if {$offset <= $port_leaf_late} continue
+        set target [expr {[clock_arrival [$buffer findITerm A]] - $offset}]
+        set old_nets($name) [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        lassign [$buffer getLocation] x y
+        set index [llength $fed_leaves]
+        set choice [leaf_choice $candidates $target $buffer]
+        lappend fed_leaves [list $name $buffer $offset $target [feed $buffer $choice $x $y clkrep_leaf_${index}_a] \
+            $choice]
+    }
+
+    # The wire to the new net is only known once placed, so the choice is made a second time. The better one is
+    # kept, or the old net where neither brought the leaf nearer the mean.
+    detailed_placement {*}$legalize_options
+    estimate_parasitics -placement
+    set means [register_means]
+    set first {}
+    set second {}
+    set index 0
+    foreach entry $fed_leaves {
+        lassign $entry name buffer offset target repeaters choice
+        set error [leaf_offset $name $means]
+        lappend first [list $error $entry]
+        if {abs($error) > $port_clock_step} {
+            set entry [refeed_leaf $entry [leaf_choice $candidates [expr {$target - $error}] $buffer] ${index}_b]
+        }
+        lappend second $entry
+        incr index
+    }
+    detailed_placement {*}$legalize_options
+    estimate_parasitics -placement
+    set means [register_means]
+    set changed 0
+    set index 0
+    set unloaded {}
+    foreach entry $second previous $first {
+        lassign $previous error entry_first
+        lassign $entry name buffer offset
+        set now [leaf_offset $name $means]
+        if {abs($offset) <= min(abs($error), abs($now))} {
+            [$buffer findITerm A] disconnect
+            foreach {repeater net} [lindex $entry 4] {
+                odb::dbInst_destroy $repeater
+                odb::dbNet_destroy $net
+            }
+            [$buffer findITerm A] connect $old_nets($name)
+            set changed 1
+            puts [format "cts: %s left on %s, registers %+.1f ps from the mean at SS" $name \
+                [$old_nets($name) getName] $offset]
+            incr index
+            continue
+        }
+        if {abs($error) < abs($now)} {
+            set entry [refeed_leaf $entry [lindex $entry_first 5] ${index}_c]
+            set changed 1
+            set now $error
+        }
+        lappend unloaded [$old_nets($name) getName]
+        puts [format "cts: %s fed from %s, registers %+.1f ps from the mean at SS, were %+.1f ps" $name \
+            [[lindex $entry 5 0] getName] $now $offset]
+        incr index
+    }
+
+    # Old nets are cleared only now, because two leaves may have shared one.
+    foreach name [lsort -unique $unloaded] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { remove_unloaded $net }
+    }
+    if {$changed} {
+        detailed_placement {*}$legalize_options
+        estimate_parasitics -placement
+    }
+}
+
+# The SDC is read again, so that the port budgets count from the register nearest the mean on the finished tree.
+if {[info exists port_clock_gates] || [info exists port_clock_inputs]} {
+    read_sdc constraints/$design.func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    puts [format "cts: mean register clock arrival %.1f ps at SS and %.1f ps at FF" {*}[register_means]]
+}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
 # The margin covers most of the skew that the routed clock wires add to the estimate here (about 30 ps at FF), so
 # that little hold repair is left for the global routes, where it is slow.
 repair_timing -hold -hold_margin $clock_tree_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement {*}$legalize_options
+if {[info exists placed_gates]} {
+    foreach inst $placed_gates { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 global_connect
 check_supply_pins
