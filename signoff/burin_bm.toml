@@ -60,3 +60,42 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
+
+# AHB fields that the register map leaves out. Every access acts on the whole word, htrans[1] alone tells a transfer
+# from IDLE and BUSY, no writable field is wider than 11 bits, and no register is wider than 24 bits.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave decodes haddr[11:2] and htrans[1] only, ignores hsize, and its writable fields use hwdata[10:0]"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
+    "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register is wider than 24 bits, and bits not listed in the register map read as zero"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "acknowledge_toggle"]
+reason = "AHB request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_wdata"]
+reason = "request fields are held in hclk registers from before the request toggle until its acknowledge, and the core loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["response_data"]
+reason = "read data is held in a core register from before the acknowledge toggle until the next request, and hreadyout rises only after the acknowledge has passed its synchronizer, so the master samples settled data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the core reset synchronizers in both domains and the distribution registers, which load the synchronizer's output"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "asserted asynchronously and released through the AHB reset synchronizers in both domains"
