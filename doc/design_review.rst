@@ -217,10 +217,41 @@ interface* now give.
        after the register that sets the port budget. One gate edge also sets the ``lntx_ready`` enable check, and
        the enable logic stands about 180 um from ``lntx_ready``.
      - high
-     - Open. A trial step in the clock tree stage that feeds each port output gate from a buffer of its own took
-       ``lntx_valid`` to -32.4 ps and the enable check to -22.4 ps (run r26, not merged). The rest needs the control
-       register and enable logic placed near the pins.
-     - run r26 (timing at SS alone after the tree)
+     - Partly fixed in the clock tree stage. Each port output gate is moved beside the root of its own tree with
+       the cell that drives its enable, gets a clock buffer of its own, and is aimed between its enable and output
+       slacks while its registers stay within 30 ps of the mean arrival. Late capture leaves of the link receive
+       and DMA write inputs are fed again from a net nearer the mean. On r26's stitched top the stage then ended at
+       -29.2 ps of setup at SS instead of -144.1, and every port budget met but ``lntx_ready`` into the gate's
+       enable (-27.6 ps). Not yet routed, and with the platform's clock-wire estimate 188 lntx registers still lie
+       outside the window. The enable needs its logic placed nearer the pins.
+     - tree stage on r26's stitched top, one corner a session (timing with estimated wires)
+   * - S13
+     - Flat timing of run r27 (both levels' netlists and SPEF) misses hold by 135.3 ps at SS and 128.8 ps at FF,
+       where the top timed through the bank's views reads -58.0 and -68.1 ps. The worst paths run from a bank's
+       read data registers to the spine's return FIFOs. Through the view, ``u_bank2/rd1_rdata[135]`` leaves
+       336.5 ps after the bank's clock pin at SS, and flat it leaves 267.5 ps after it (its register is clocked
+       177 ps behind the pin, among the bank's earliest). The view's single arc seems to carry a later clock arrival
+       inside the bank than this register's. This was not traced further.
+     - high
+     - Open. The top's hold repair has to see the early arrivals, for example by an early derate on the bank's
+       arcs set from flat timing, or by hold margin at the bank's outputs.
+     - flat timing of run r27 (``scripts/flat_timing.tcl``)
+   * - S14
+     - The top's worst setup paths after the global-route repair (-370.4 ps, run r26) cross the die on M2 along the
+       strip between the banks' top edge and the die's edge, 355 um without a buffer, because no row lies over
+       the banks and the bank's obstruction ends 1 um below its edge. The wire alone takes about 430 ps. The
+       allocator's clock-gate enables lose time on an inverter placed 130 um away from its logic.
+     - medium
+     - Open. Barring M2 to M5 over the strip made the global route worse (-513.6 ps against -402.0 before repair,
+       TNS -358.9 ns against -321.3 ns), so it was not taken.
+     - global-route probes on r26's tree (run r27 record)
+   * - S15
+     - In the top's gate-level simulation with random or all-ones start states, every run stopped at the first
+       clock edges on the bank's RTL checks (free queue overflow, link queue): the bank takes its reset from a spine
+       register, which holds its start value until the core reset reaches it.
+     - low
+     - Fixed. The bank's checks are simulation-only and start at the first reset the bank sees.
+     - sign-off gatesim (24 of 24 after the fix, run r27)
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

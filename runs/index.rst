@@ -281,3 +281,14 @@ detailed routing.
      - 16,248 after the second of 20 passes (scratch, unfinished)
      - 82,709 um2, 61% (after the tree)
      - ``r26-top-route.rst``
+   * - r27
+     - top
+     - detailed route capped at four passes, no ECO, fill and GDS (``make``, flow of commit 0baa8bc); whole sign-off
+       run; flat timing, scan flush and physical targets
+     - -356.2 (routed, through the bank's views)
+     - -266,717
+     - -58.0 (SS), -68.1 (FF); flat -135.3 (SS), -128.8 (FF)
+     - 0 (r26's global route)
+     - 2,781
+     - 83,705 um2, 62%
+     - ``r27-top-first-gds.rst``

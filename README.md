@@ -10,13 +10,13 @@ gives access to per-ring quotas and counters.
 
 The design is not signed off. The bank (`bm_bank`) is signed off: `make` rebuilt it with the flow of commit b27d254,
 its views came out byte for byte those of run r12, and `signoff run signoff/bm_bank.toml` gave SIGNOFF PASS on the new
-GDS (run r26). The top went through `make` from synthesis to global route (run r26). It placed at -8.2 ps and TNS
--49.5 ps, its clock-tree stage met hold at SS (+5.1 ps) and missed it at FF by 3.6 ps, and its global route after the
-tree ended without overflow for the first time, once the clock nets lost their non-default rule and the router held
-back 10% of the tracks above M2 instead of 25%. The top has no detailed route, GDS or sign-off run from `make` yet
-(see run r26's record for the detailed route in a scratch folder). After the tree, the link transmit outputs miss
-their budget by 152.9 ps at SS, because the tree builder clusters clock gates across the die (design review row
-S12). See the table and `signoff/pending`.
+GDS (run r26). The top has its first detailed route, GDS and whole sign-off run (run r27), all dirty. Its detailed
+route stopped after four passes with 2,781 violations in the spine, no ECO ran, and the layout misses setup by
+356.2 ps and hold by 68.1 ps. Flat timing of both levels misses hold by 135.3 ps on paths from the banks' read data
+into the spine, which the bank's Liberty view hides (design review S13). The clock tree stage now keeps the port
+registers near the mean clock arrival (merged after r27, not yet routed), and the bank's RTL checks start at the
+first reset, which changes the bank's netlist, so both levels rebuild from synthesis at the next `make`. See the
+table and `signoff/pending`.
 
 ## Targets and results
 
@@ -35,14 +35,19 @@ S12). See the table and `signoff/pending`.
 | Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (`make place-burin_bm`, flow of commit f452d4d); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r26 |
 | Top clock tree, hold after repair | 0 or better | +5.1 ps at SS and -3.6 ps at FF after 7,678 hold buffers, setup -144.1 ps and TNS -429.7 ps at SS (`make cts-burin_bm`, estimated wires) | r26 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,688 flops, PASS in 225 s of Verilator (the tree of `make cts-burin_bm`, chains cut again by clock leaf) | r26 |
+| Top scan chains (flush of the final netlist) | every chain | 21 chains, 33,688 flops, PASS in 1,779 s of Icarus (`final.v` with the bank's netlist in each bank) | r27 |
 | Top global route overflow | none | none after nine congestion iterations (the route in the global-route stage of `make`, clock nets at the default rule, 10% reserve above M2); five-iteration probes after the tree read 31,039 (r23), 113,622 (r20) and 321,818 (r18) | r26 |
 | Bank after the clock tree, SS setup / FF hold | 0 or better | -1.4 / +8.7 ps (estimated wires) | r12 |
 | Bank global route overflow | none | none (after two attempts, see the record) | r12 |
 | Bank detailed route | no violation | 0 markers after 7 passes (about 40 minutes, eight threads) | r12 |
 | Bank setup and hold after routing | 0 or better | setup +17.6 ps, hold +4.4 ps, in sign-off | r12 |
-| SLVT share | at most 25% of cells | 1.6% in the routed bank, 0.8% in the placed top | r12, r22 |
+| SLVT share | at most 25% of cells | 1.6% in the routed bank, 2.8% in the routed top (2.1% with four banks) | r12, r27 |
+| Top utilization, aspect, channels (`scripts/physical_targets.tcl`) | 1.6:1, channels at most 12 um | PASS: 61.6% of the core, aspect 1.61, channels 9.97 um | r27 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, setup +17.6 ps, hold +4.4 ps (`make` rebuild, flow of commit b27d254) | r26 |
-| Top routing, GDS and sign-off run | per the limits | global route without overflow (`make`); detailed route not clean: a scratch route of the same tree, without the repair after the global route, left 48,698 violations after its first pass and 16,248 after its second, and did not finish; no GDS or sign-off run (open) | r26 |
+| Top detailed route | no violation | 2,781 violations after four passes (capped at iteration 3; 57,805, 23,073, 22,308, 2,781), all but 8 in the spine, 1 h 55 min at eight threads (`make`, flow of commit 0baa8bc) (open) | r27 |
+| Top setup and hold after routing, through the bank's views | 0 or better | setup -356.2 ps at SS (TNS -267 ns), hold -58.0 ps at SS and -68.1 ps at FF, no ECO round (open) | r27 |
+| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -356.2 ps at SS, hold -135.3 ps at SS and -128.8 ps at FF, clock spread 299.1 ps at SS (open, design review S13) | r27 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF_SUMMARY | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
@@ -74,13 +79,13 @@ own-checks` runs them on both levels together with `make xcheck`.
 Each has a negative case in `tests/cases/` that it must refuse, for the reason that the case plants: an open scan
 link, a flop taken out of its chain, 600 ps of setup uncertainty and a bank moved 8 um east. `make
 own-checks-negative` runs all four. The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
-chains" and "3586 flops, the netlist has 3587"). The other two need the top's final database, which does not exist
-yet, so they have not been seen to fail for their own reasons. On run r12's bank the scan flush found four chains of
-896 and 897 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). On
-run r14's stitched top (a database, not a final netlist) the scan flush passed in 24 minutes of Icarus, and on the
-clock tree of r20's placement, with the chains cut again by clock leaf, in 191 s of Verilator, and on r26's tree in
-225 s. Flat timing and the physical targets have not run on the top. The SDC limits no clock slew, so no clock-slew
-script is needed.
+chains" and "3586 flops, the netlist has 3587"), and the bank-moved case on run r27's top ("channel between u_bank2
+and u_bank3 is 17.97 um"). The uncertainty case failed on r27 too, at -928.2 ps of setup against -356.2 ps without
+it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r27 the
+scan flush of the top's final netlist passed (21 chains, 33,688 flops, 1,779 s of Icarus), the physical targets passed
+at the top and flat timing failed (see the table). On run r12's bank the scan flush found four chains of 896 and 897
+flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). The SDC limits
+no clock slew, so no clock-slew script is needed.
 
 ## Tools
 
@@ -97,7 +102,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make model` | runs the Murphi models (outside CI, about four minutes) |
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
-| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `final` runs the ECO on the routed database and gives `final.odb`, `final.gds`, `final.v` and SPEF |
+| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips them for now, see `flow/burin_bm.eco.cfg.tcl`) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
