@@ -250,8 +250,10 @@ interface* now give.
        clock edges on the bank's RTL checks (free queue overflow, link queue): the bank takes its reset from a spine
        register, which holds its start value until the core reset reaches it.
      - low
-     - Fixed. The bank's checks are simulation-only and start at the first reset the bank sees.
-     - sign-off gatesim (24 of 24 after the fix, run r27)
+     - Fixed in the bench, which turns the design's checks off at time zero and on again during its first reset.
+       Changing the bank's RTL text instead changed Yosys's netlist of the bank (16,261 cells against 16,422) and its
+       timing after global route (-143.7 ps), so the signed-off RTL stays as it is.
+     - sign-off gatesim, run r27
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

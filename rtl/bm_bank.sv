@@ -401,14 +401,8 @@ module bm_bank
   assign scan_out = '0;
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n && !stat_ready) begin
+    if (rst_n && !stat_ready) begin
       assert (!(wr0_valid || wr1_valid || rd0_valid || rd1_valid))
         else $error("data request before the bank is ready");
       assert (!(link_wr0_valid || link_wr1_valid || link_rd0_valid || link_rd1_valid))
@@ -417,6 +411,5 @@ module bm_bank
         else $error("free or allocation credit before the bank is ready");
     end
   end
-`endif
 
 endmodule

@@ -127,20 +127,13 @@ module bm_bank_arbiter
   end
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert ((read_match[0] & (read_match[0] - 1'b1)) == '0)
         else $error("read 0 matches more than one queued write");
       assert ((read_match[1] & (read_match[1] - 1'b1)) == '0)
         else $error("read 1 matches more than one queued write");
     end
   end
-`endif
 
 endmodule

@@ -169,14 +169,8 @@ module bm_bank_free_list
   end
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (32'(alloc_credits) + 32'(credit_in) <= ALLOC_CREDITS)
         else $error("more allocation credits returned than pushed");
       assert (!free_accept || fifo_count < 9'd256)
@@ -185,6 +179,5 @@ module bm_bank_free_list
         else $error("prefetch register loaded while holding indices");
     end
   end
-`endif
 
 endmodule

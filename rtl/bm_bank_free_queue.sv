@@ -79,20 +79,13 @@ module bm_bank_free_queue
   end
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!(|push && kept[SIZE-1]) && !(&push && kept[SIZE-2]))
         else $error("free queue overflow");
       assert (!pop || head_valid)
         else $error("free queue popped while empty");
     end
   end
-`endif
 
 endmodule

@@ -150,14 +150,8 @@ module bm_bank_link
   end
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!(queue_shift && &write_valid))
         else $error("link write queue overflow");
       assert (!ram_read_enable
@@ -166,6 +160,5 @@ module bm_bank_link
         else $error("link read of index %0d meets a queued link write", served_index);
     end
   end
-`endif
 
 endmodule

@@ -49,18 +49,11 @@ module bm_bank_link_read_queue
   assign head_tag = entry_tag[0];
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!push || count < 2'd2)
         else $error("more than two link reads outstanding");
     end
   end
-`endif
 
 endmodule

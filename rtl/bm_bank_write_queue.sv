@@ -81,20 +81,13 @@ module bm_bank_write_queue
   end
 
   // CHECKS
-  // The checks start with the first reset. Before it the state is undefined, and at the top level the bank's reset
-  // comes from a spine register that starts at random in simulation.
-`ifndef SYNTHESIS
-  bit checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
-
   always @(posedge clk) begin
-    if (checks_armed && rst_n) begin
+    if (rst_n) begin
       assert (!push || count < COUNT_BITS'(QUEUE_DEPTH))
         else $error("write queue overflow");
       assert (!pop || head_valid)
         else $error("write queue popped while empty");
     end
   end
-`endif
 
 endmodule

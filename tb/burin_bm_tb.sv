@@ -922,6 +922,10 @@ module burin_bm_tb;
       fail($sformatf("input readies rise %0d cycles after rst_n", cycle - core_reset_rise_cycle));
   endtask
 
+  // The design's own checks wait for the first reset. In a gate-level run the registers start at random, and the
+  // bank takes its reset from a spine register that holds its start value until the core reset reaches it.
+  initial $assertoff;
+
   task automatic start_up();
     #0.05;
     rst_n = 1'b0;
@@ -930,6 +934,7 @@ module burin_bm_tb;
     core_checks_on = 1'b1;
     ahb_checks_on = 1'b1;
     wait_cycles(12);
+    $asserton;
     fork
       release_core_reset();
       release_ahb_reset();
