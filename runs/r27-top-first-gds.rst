@@ -64,7 +64,40 @@ Sign-off
 ``signoff run signoff/burin_bm.toml -j 6`` (out ``build/signoff/r27-burin_bm``), the top's first whole run, both
 modes:
 
-SIGNOFF_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, equiv, rtl, placement, grid, parasitics, corners, sdc, constrained,
+       exceptions, power, levels, goals
+     - pass (16 checks); power 287.3 mW
+   * - size, mutants
+     - open, as before (60,606 cells against 48,000; 25 of 30 mutants)
+   * - structure, crossings, gatesim
+     - fail, mended in the configuration and the bench (below)
+   * - routing
+     - fail, 2,631 violations in sign-off's own check, 35 of 39 items
+   * - drc
+     - fail, 13 of 16 rules in the 288 windows drawn, around the spine
+   * - lvs
+     - fail, 255 shorts
+   * - slack
+     - fail: setup -356.2 ps at SS in func (2,333 endpoints), ``lntx_valid`` -17.1 ps, hold -58.0, -62.9 and
+       -68.1 ps at SS, TT and FF in both modes
+   * - clocks
+     - fail: port skew 51.8 ps at SS (at most 47.2), clock-pin slew up to 322 ps at TT (at most 60)
+   * - electrical
+     - fail: slew up to 18.4 ns on the core reset distribution registers' reset pins, 7 ports without a buffer
+   * - macros
+     - fail: 11 obstructions of the bank differ from its routed LEF (the top keeps the placed bank's abstract)
+   * - ir
+     - fail: 5.24% on VDD and 5.10% on VSS (at most 1.5%), at the east ring-state table
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the top
+
+The run took 2 hours 10 minutes at six cores, most of it in the DRC windows (about 50 minutes), the timing audit and
+the routing check. Its verdict is SIGNOFF FAIL.
 
 Three of the failures came from the configuration and the RTL, and were mended in this run's commits:
 
@@ -75,10 +108,16 @@ Three of the failures came from the configuration and the RTL, and were mended i
   qualified by the request toggle, the read data as ``other`` (taken on its reason) and both resets;
 - gatesim: all 24 runs (12 on each netlist) stopped at the first clock edges with random and all-ones start states,
   on the bank's RTL checks, because the bank takes its reset from a spine register that holds its start value until
-  the core reset reaches it. The checks are now simulation-only and start at the first reset (design review S15).
+  the core reset reaches it (design review S15). The bench now turns the design's checks off at time zero and on
+  again in its first reset. A first fix in the bank's RTL (commit 87dcc44) armed the checks there instead, but
+  Yosys's netlist of the bank changed with the text (16,261 cells against 16,422), and a rebuild of the bank from it
+  read -143.7 ps of setup after global route, so that commit's RTL was reverted (commit b569ad7) and the rebuild
+  stopped during its detailed route.
 
-``signoff run signoff/burin_bm.toml --only structure,crossings,gatesim`` on the same layout with those commits
-(out ``build/signoff/r27-burin_bm-logic``) passed all three: crossings 7 of 7, gatesim 24 of 24.
+``signoff run signoff/burin_bm.toml --only structure,crossings,gatesim`` on the same layout with the configuration
+and the RTL fix of commit 87dcc44 (out ``build/signoff/r27-burin_bm-logic``) passed all three: crossings 7 of 7,
+gatesim 24 of 24. ``signoff run signoff/burin_bm.toml --only gatesim`` with the bench fix of commit b569ad7 and
+the signed-off RTL (out ``build/signoff/r27-burin_bm-gatesim``) passed too, 24 of 24.
 
 Own checks
 ----------
@@ -119,6 +158,6 @@ Not done
 --------
 
 - No ECO ran at the top, and the detailed route is not clean, so timing, routing and the decks fail as listed.
-- The port clock steps merged after this run (commit 48c50b5) and the bank check change (commit 87dcc44) are not in
-  this layout. The bank's netlist changes with the RTL text (16,261 cells against 16,422), so both levels rebuild
-  from synthesis at the next ``make``.
+- The port clock steps merged after this run (commit 48c50b5) are not in this layout.
+- The stopped bank rebuild left ``build/bm_bank`` with new databases up to global route, so the next ``make`` runs
+  the bank's stages again from synthesis; its final GDS, netlist, SPEF and views are still r26's.

@@ -14,9 +14,7 @@ GDS (run r26). The top has its first detailed route, GDS and whole sign-off run 
 route stopped after four passes with 2,781 violations in the spine, no ECO ran, and the layout misses setup by
 356.2 ps and hold by 68.1 ps. Flat timing of both levels misses hold by 135.3 ps on paths from the banks' read data
 into the spine, which the bank's Liberty view hides (design review S13). The clock tree stage now keeps the port
-registers near the mean clock arrival (merged after r27, not yet routed), and the bank's RTL checks start at the
-first reset, which changes the bank's netlist, so both levels rebuild from synthesis at the next `make`. See the
-table and `signoff/pending`.
+registers near the mean clock arrival (merged after r27, not yet routed). See the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +45,7 @@ table and `signoff/pending`.
 | Top detailed route | no violation | 2,781 violations after four passes (capped at iteration 3; 57,805, 23,073, 22,308, 2,781), all but 8 in the spine, 1 h 55 min at eight threads (`make`, flow of commit 0baa8bc) (open) | r27 |
 | Top setup and hold after routing, through the bank's views | 0 or better | setup -356.2 ps at SS (TNS -267 ns), hold -58.0 ps at SS and -68.1 ps at FF, no ECO round (open) | r27 |
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -356.2 ps at SS, hold -135.3 ps at SS and -128.8 ps at FF, clock spread 299.1 ps at SS (open, design review S13) | r27 |
-| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF_SUMMARY | r27 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 16 checks pass: routing (2,631 violations), drc, lvs (255 shorts), slack, clocks, electrical, macros, ir (5.24%) and record fail, size and mutants stay open; structure, crossings and gatesim failed and are mended since (open) | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
 
