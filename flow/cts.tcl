@@ -443,6 +443,19 @@ if {[info exists improve_after_split] && $improve_after_split} {
     estimate_parasitics -placement
 }
 
+# Buffer outputs of the clk tree that can feed a new clock buffer, with their arrival and driver.
+proc feed_candidates {block} {
+    set candidates {}
+    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
+            }
+        }
+    }
+    return $candidates
+}
+
 # Mean late and early arrival of the clk registers, gates and macros left out.
 proc register_means {} {
     set late 0.0
@@ -576,14 +589,7 @@ if {[info exists port_clock_gates]} {
     }
 
     estimate_parasitics -placement
-    set candidates {}
-    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
-            }
-        }
-    }
+    set candidates [feed_candidates $block]
 
     proc refeed {entry choice suffix} {
         lassign $entry gate buffer repeaters
@@ -720,14 +726,7 @@ if {[info exists port_clock_inputs]} {
         return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     }
 
-    set candidates {}
-    foreach net [tree_nets [[$block findBTerm clk] getNet]] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-                lappend candidates [list $net [clock_arrival $iterm] [$iterm getInst]]
-            }
-        }
-    }
+    set candidates [feed_candidates $block]
 
     # A leaf is fed straight from a net of buffers whose driver stands within macro_clock_reach, never from its own
     # net. The arrival is read at the net's load nearest the leaf, so that its wire and slew are allowed for. A repeater
