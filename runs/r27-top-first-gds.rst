@@ -99,7 +99,7 @@ modes:
 The run took 2 hours 10 minutes at six cores, most of it in the DRC windows (about 50 minutes), the timing audit and
 the routing check. Its verdict is SIGNOFF FAIL.
 
-Three of the failures came from the configuration and the RTL, and were mended in this run's commits:
+Three of the failures came from the configuration and the bench, and were mended in later commits:
 
 - structure: 27 unread AHB inputs (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:11]``) and
   8 constant read-data bits (``ahb_hrdata[31:24]``), which the register map calls for, are now listed with their
