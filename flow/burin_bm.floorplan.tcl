@@ -57,6 +57,23 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# buffer_ports skips inputs held by case analysis, which left scan_mode driving 22 gates across the die from its
+# pin (1.29 ns of slew after r28's tree, since the repairs leave a net that a port drives alone). Those get theirs here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name input_buffer_$input_buffers
+    incr input_buffers
+}
+puts "floorplan: $input_buffers inputs held by case analysis buffered"
 set output_buffers 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
