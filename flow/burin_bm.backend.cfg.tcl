@@ -71,6 +71,10 @@ set grt_iterations 30
 # first iteration.
 set clock_default_rule 1
 set grt_allow_congestion 1
+# The router put long nets on M2 and M3 by default: on r28's tree a global route read setup -535.9 ps and TNS -520 ns
+# at SS, 1,905 slew misses, and repair then ran for two hours. Assigned by wire resistance, the same route read
+# -91.2 ps and TNS -18.0 ns with 867 slew misses, without overflow, in 28 minutes against two.
+set grt_resistance_aware 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

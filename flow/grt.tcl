@@ -47,6 +47,10 @@ set congestion_options [list -congestion_iterations [expr {[info exists grt_iter
 if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
     lappend congestion_options -allow_congestion
 }
+# A level may have the router assign layers by wire resistance, so that long nets go up to the thicker layers.
+if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+    lappend congestion_options -resistance_aware
+}
 file delete $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 pin_access
 global_route {*}$congestion_options -congestion_report_file $out_dir/congestion.rpt -verbose
