@@ -75,6 +75,11 @@ set grt_allow_congestion 1
 # at SS, 1,905 slew misses, and repair then ran for two hours. Assigned by wire resistance, the same route read
 # -91.2 ps and TNS -18.0 ns with 867 slew misses, without overflow, in 28 minutes against two.
 set grt_resistance_aware 1
+# Each cell that repair adds on global routes reroutes its nets and then scans the whole routing grid (a stack sample
+# of a probe on r28's tree: FastRouteCore::run under resizeToTargetSlew), so the top's repairs on global routes had
+# not finished after two hours in r28, nor its repair_design after 40 minutes in the probe. The top leaves them to the
+# repairs after the tree and the routed ECO.
+set grt_repair 0
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -63,14 +63,24 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $out_dir/grt_electrical.txt
+set file [open $out_dir/grt_electrical.txt]
+puts "global route: [regexp -all {VIOLATED} [read $file]] slew and capacitance misses before repair"
+close $file
 # Only setup is repaired here. On global routes every repair move re-legalizes and reroutes, and splitting long wires
 # and repairing hold there added about one cell a minute on the bank (r10), so both happen after the clock tree.
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}]
-global_route -start_incremental
-detailed_placement {*}$legalize_options
-global_route -end_incremental {*}$congestion_options -congestion_report_file $out_dir/congestion_repair.rpt
-puts "global route: overflow after repair [overflow_total $out_dir/congestion_repair.rpt]"
+# A level may leave these repairs to the routed ECO (grt_repair 0), since each new cell reroutes its nets on the
+# whole routing grid.
+if {![info exists grt_repair] || $grt_repair} {
+    repair_design -slew_margin $slew_margin
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}]
+    global_route -start_incremental
+    detailed_placement {*}$legalize_options
+    global_route -end_incremental {*}$congestion_options -congestion_report_file $out_dir/congestion_repair.rpt
+    puts "global route: overflow after repair [overflow_total $out_dir/congestion_repair.rpt]"
+} else {
+    puts "global route: no repair at this level"
+}
 check_placement -verbose
 global_connect
 check_supply_pins
