@@ -253,9 +253,11 @@ interface* now give.
        TNS -358.9 ns against -321.3 ns), so it was not taken. On r28's placement the same family is the only miss
        after placement (-299.9 ps, TNS -0.33 ns): its ``word_moved`` registers are legalized into the top corners of
        the edge columns (57 and 412 um across, 281 to 291 um up), which suggests that global placement left them over
-       the banks, where no row lies, and the legalizer took the nearest rows. Moving such cells down into the spine
-       before legalization is the next fix to try.
-     - global-route probes on r26's tree (run r27 record); r28 placement
+       the banks, where no row lies, and the legalizer took the nearest rows. The placement stage now moves such
+       cells down into the spine before legalization (``stranded_cell_ceiling``): in r29 it moved 31, the engine
+       words no longer miss, and placement read -46.7 ps. The route along the strip is left to the global route's
+       layer assignment (row S16).
+     - global-route probes on r26's tree (run r27 record); r28 and r29 placement
    * - S15
      - In the top's gate-level simulation with random or all-ones start states, every run stopped at the first
        clock edges on the bank's RTL checks (free queue overflow, link queue): the bank takes its reset from a spine
@@ -265,6 +267,18 @@ interface* now give.
        Changing the bank's RTL text instead changed Yosys's netlist of the bank (16,261 cells against 16,422) and its
        timing after global route (-143.7 ps), so the signed-off RTL stays as it is.
      - sign-off gatesim, run r27
+   * - S16
+     - The top's global route put the spine's long nets on M2 and M3. On r28's tree it read setup -535.9 ps and TNS
+       -520 ns at SS with 1,905 slew misses, against -369.4 ps and TNS -10.1 ns estimated after the tree; the bank's
+       read data nets into the spine's return FIFOs ran about four times their bounding box and reached 547 ps of
+       slew. The stage's repairs then ran for over two hours without finishing: every cell that repair adds reroutes
+       its nets and scans the whole routing grid (stack samples of a probe in ``FastRouteCore::run`` under
+       ``resizeToTargetSlew``).
+     - high
+     - The top's global route assigns layers by wire resistance (``grt_resistance_aware``). On r28's tree it then read
+       -91.2 ps, TNS -18.0 ns and 867 slew misses, without overflow, in 28 minutes at four threads against two. The
+       top skips the repairs on global routes (``grt_repair 0``); its slew misses are left to the routed ECO.
+     - probes on r28's tree (run r29 record), run r29's global route
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

@@ -11,13 +11,12 @@ gives access to per-ring quotas and counters.
 The design is not signed off. The bank (`bm_bank`) is signed off: `make` rebuilt it with the flow of commit b27d254,
 its views came out byte for byte those of run r12, and `signoff run signoff/bm_bank.toml` gave SIGNOFF PASS on the new
 GDS (run r26). The top has its first detailed route, GDS and whole sign-off run (run r27), all dirty. Its detailed
-route stopped after four passes with 2,781 violations in the spine, no ECO ran, and the layout misses setup by
-356.2 ps and hold by 68.1 ps. Flat timing of both levels misses hold by 74.5 ps on paths from the banks' read data
-into the spine, close to what the top reads through the bank's views (design review S13). Run r28 took the top again
-from its floorplan into its global route (stopped during setup repair), with whole-outline bank obstructions, port buffers, a tie cell for each load
-and a denser grid, and found that global placement strands the AHB engine words over the banks (design review S14).
-The placement fix for that, and a new pin order for the link transmit port, are in the flow but not yet run. See the
-table and `signoff/pending`.
+route stopped after four passes with 2,781 violations in the spine, no ECO ran, and the layout misses setup by 356.2
+ps and hold by 68.1 ps. Flat timing of both levels misses hold by 74.5 ps on paths from the banks' read data into the
+spine, close to what the top reads through the bank's views (design review S13). Run r29 took the top again from its
+floorplan to its global route with the placement fix for cells stranded over the banks and a global route that assigns
+layers by wire resistance: the top's setup slack at global route went from -535.9 ps (r28) to -61.5 ps without repair
+(design review S14, S16). Its detailed route is the next step. See the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -34,9 +33,9 @@ table and `signoff/pending`.
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Bank placed setup slack at SS | about -47 ps or better | +45.5 ps | r12 |
 | Top placed setup slack at SS | about -47 ps or better | -8.2 ps, TNS -49.5 ps (`make place-burin_bm`, flow of commit f452d4d); r23 read -257.3 ps, r22 -542.6 ps, r18 -2,524 ps | r26 |
-| Top placed setup slack at SS, r28 flow (port buffers, ties, grid) | about -47 ps or better | -299.9 ps, TNS -328.1 ps, the AHB engine words only; a probe of the placement stage with the cells over the banks moved into the spine read -0.7 ps, TNS -1.3 ps (now in the flow, commit 72015d0, not yet run) | r28 |
-| Top clock tree, r28 | 0 or better | setup -369.4 ps (TNS -10.1 ns), hold +5.5 ps at SS and +4.8 ps at FF after 7,005 hold buffers; the lntx output gate's enable -157.7 ps | r28 |
-| Top global route, r28 | no overflow | no overflow; setup -535.9 ps before repair, -469.5 ps (TNS -372 ns) when the stage was stopped during setup repair | r28 |
+| Top placed setup slack at SS, r29 flow (cells over the banks moved into the spine) | about -47 ps or better | -46.7 ps, TNS -2.17 ns (r28 read -299.9 ps, TNS -328.1 ps) | r29 |
+| Top clock tree, r29 | 0 or better | setup -56.6 ps (TNS -2.65 ns), hold +7.4 ps at SS and +4.7 ps at FF after 7,841 hold buffers; the lntx output gate's enable -74.6 ps (r28: -369.4 ps, gate -157.7 ps) | r29 |
+| Top global route, r29 (layers by wire resistance, no repair) | no overflow | no overflow; setup -61.5 ps (TNS -12.1 ns), hold -16.4 ps at SS and -18.6 ps at FF, 944 slew and capacitance misses left to the ECO (r28's route read -535.9 ps before repair) | r29 |
 | Top clock tree, hold after repair | 0 or better | +5.1 ps at SS and -3.6 ps at FF after 7,678 hold buffers, setup -144.1 ps and TNS -429.7 ps at SS (`make cts-burin_bm`, estimated wires) | r26 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,688 flops, PASS in 225 s of Verilator (the tree of `make cts-burin_bm`, chains cut again by clock leaf) | r26 |
 | Top scan chains (flush of the final netlist) | every chain | 21 chains, 33,688 flops, PASS in 1,779 s of Icarus (`final.v` with the bank's netlist in each bank) | r27 |
