@@ -126,8 +126,16 @@ if {[llength $new_cells]} {
     if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
         lappend congestion_options -allow_congestion
     }
+    if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+        lappend congestion_options -resistance_aware
+    }
     global_route -end_incremental {*}$congestion_options
-    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+    # A level may cap the router's passes (eco_route_end_iteration), since each pass at the top takes tens of minutes.
+    set route_options {}
+    if {[info exists eco_route_end_iteration]} {
+        lappend route_options -droute_end_iter $eco_route_end_iteration
+    }
+    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$route_options
     set markers 0
     if {[file exists $out_dir/eco_drc.rpt]} {
         set report [open $out_dir/eco_drc.rpt]
