@@ -308,12 +308,12 @@ detailed routing.
    * - r29
      - both
      - bank's grid, placement and global route stages again by ``make`` (same databases); top through ``make`` from
-       its floorplan to its global route (flow of commits 72015d0, 893289c, 5e24cae and 1233e1b); global-route probes
-       on r28's tree
+       its floorplan to its detailed route, four passes (flow of commits 72015d0, 893289c, 5e24cae and 1233e1b);
+       global-route probes on r28's tree
      - -46.7 (placed), -56.6 (after the tree), -61.5 (global route, no repair)
      - -2,166 (placed), -2,649 (after the tree), -12,135 (global route)
      - +7.4 (SS), +4.7 (FF) after the tree; -16.4 (SS), -18.6 (FF) at global route
      - 0 (global route)
-     - not run
+     - 8,809 (detailed route after four passes)
      - 82,837 um2, 61% (after the tree)
      - ``r29-top-resistance-route.rst``

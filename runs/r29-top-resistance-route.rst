@@ -2,7 +2,7 @@ Run r29: the top again from its floorplan, with the placement fix, buffered scan
 ===========================================================================================================================
 
 This run takes the flow of commits 72015d0, 893289c, 5e24cae and 1233e1b through ``make`` from the top's floorplan
-into its global route. Every flow stage ran at eight threads. The probes named below ran at four threads in a scratch
+into its detailed route. Every flow stage ran at eight threads. The probes named below ran at four threads in a scratch
 folder on run r28's clock tree database.
 
 Bank
@@ -170,3 +170,35 @@ After this stage ``make`` found the stitch stage's inputs changed: the two globa
 ``flow/burin_bm.backend.cfg.tcl`` after the stitch stage had hashed it. Only ``flow/grt.tcl`` reads them, so the
 stitched and tree databases were kept and their dates touched, instead of running both stages again for the same
 result. The tree stage's hash was already that of the present inputs.
+
+Detailed route
+--------------
+
+``make route-burin_bm`` ran the route stage with r27's cap (``route_end_iteration`` 3, four passes) in 2 h 17 min at
+eight threads; the bank's route and ECO ran beside it for the first 80 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after pass (r29: the router's count at 100% of each pass)
+     - r27 (as recorded in its run record)
+     - r29
+   * - 1 (iteration 0)
+     - 57,805
+     - 50,082 (40 min 53 s)
+   * - 2
+     - 23,073
+     - 31,620 (46 min 17 s)
+   * - 3
+     - 22,308
+     - 32,060 (29 min 37 s)
+   * - 4
+     - 2,781
+     - 8,809 (20 min 51 s)
+
+The route left 8,809 violations, three times r27's: 3,792 end-of-line keep-outs, 1,988 shorts, 967 metal spacings,
+840 end-of-line spacings and 726 cut spacings. ``runs/burin_bm_route_markers_r29.png`` draws them from
+``route_drc.rpt`` by ``flow/congestion_map.py --markers`` (2 um a pixel). Wire length is 1,658,035 um with
+1,316,857 vias, 147,763 um of it on M7 and 246,654 um on M6. The route by wire resistance puts more wire on the upper
+layers, where the router now has more to clear. The ECO on this database, with its own router passes, is the next
+step; no ECO, extraction or sign-off ran on it in this run.

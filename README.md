@@ -16,7 +16,8 @@ ps and hold by 68.1 ps. Flat timing of both levels misses hold by 74.5 ps on pat
 spine, close to what the top reads through the bank's views (design review S13). Run r29 took the top again from its
 floorplan to its global route with the placement fix for cells stranded over the banks and a global route that assigns
 layers by wire resistance: the top's setup slack at global route went from -535.9 ps (r28) to -61.5 ps without repair
-(design review S14, S16). Its detailed route is the next step. See the table and `signoff/pending`.
+(design review S14, S16). Its detailed route left 8,809 violations after four passes (r27: 2,781); the ECO on it is
+the next step. See the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -36,6 +37,7 @@ layers by wire resistance: the top's setup slack at global route went from -535.
 | Top placed setup slack at SS, r29 flow (cells over the banks moved into the spine) | about -47 ps or better | -46.7 ps, TNS -2.17 ns (r28 read -299.9 ps, TNS -328.1 ps) | r29 |
 | Top clock tree, r29 | 0 or better | setup -56.6 ps (TNS -2.65 ns), hold +7.4 ps at SS and +4.7 ps at FF after 7,841 hold buffers; the lntx output gate's enable -74.6 ps (r28: -369.4 ps, gate -157.7 ps) | r29 |
 | Top global route, r29 (layers by wire resistance, no repair) | no overflow | no overflow; setup -61.5 ps (TNS -12.1 ns), hold -16.4 ps at SS and -18.6 ps at FF, 944 slew and capacitance misses left to the ECO (r28's route read -535.9 ps before repair) | r29 |
+| Top detailed route, r29 | no violation | 8,809 violations after four passes (capped at iteration 3), 2 h 17 min at eight threads, no ECO yet (open) | r29 |
 | Top clock tree, hold after repair | 0 or better | +5.1 ps at SS and -3.6 ps at FF after 7,678 hold buffers, setup -144.1 ps and TNS -429.7 ps at SS (`make cts-burin_bm`, estimated wires) | r26 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,688 flops, PASS in 225 s of Verilator (the tree of `make cts-burin_bm`, chains cut again by clock leaf) | r26 |
 | Top scan chains (flush of the final netlist) | every chain | 21 chains, 33,688 flops, PASS in 1,779 s of Icarus (`final.v` with the bank's netlist in each bank) | r27 |
