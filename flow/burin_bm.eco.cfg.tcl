@@ -5,7 +5,10 @@ set eco_hold_margin 6.0
 set eco_slew_group 8
 # The sign-off limit at registers' clock pins is 60 ps at TT. It is held at SS here, to leave a margin.
 set eco_clock_slew_limit 60.0
-# The top's first pass to GDS takes no ECO. Its detailed route is capped with violations left (see route_end_iteration
-# in flow/burin_bm.route.cfg.tcl), and each ECO round routes every tile again, about 40 minutes a pass at the top
-# (scratch route of run r26).
-set eco_skip "the top's detailed route is capped with violations left, and an ECO round routes every tile again"
+# The top takes one ECO round. Each round's detailed route passes over every tile in its first two iterations, about
+# 40 minutes each at the top (run r29's route: 41, 46, 30 and 21 minutes for its four passes), so a second round for the
+# hold that the first round's new clock leaves move would cost as much again.
+set eco_rounds 1
+# The round's detailed route stops after its fourth pass, as the top's route does (flow/burin_bm.route.cfg.tcl), and
+# leaves what violations remain for the next run.
+set eco_route_end_iteration 3

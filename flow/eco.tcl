@@ -8,6 +8,11 @@ if {[info exists eco_skip]} {
     puts "eco: round $::env(ECO_ROUND) skipped: $eco_skip"
     exit
 }
+# A level may take fewer rounds than the flow's two (eco_rounds); the rounds after those are skipped.
+if {[info exists eco_rounds] && $::env(ECO_ROUND) > $eco_rounds} {
+    puts "eco: round $::env(ECO_ROUND) skipped: the level takes $eco_rounds round(s)"
+    exit
+}
 read_db $out_dir/$::env(ECO_FROM).odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/eco_procs.tcl
 source flow/$level.eco.cfg.tcl
-if {[info exists eco_skip]} {
+if {[info exists eco_skip] || ([info exists eco_rounds] && $::env(ECO_ROUND) > $eco_rounds)} {
     file copy -force $out_dir/$::env(ECO_FROM).odb $out_dir/$::env(ECO_TO).odb
     puts "eco: round $::env(ECO_ROUND) skipped, $::env(ECO_TO).odb is a copy of $::env(ECO_FROM).odb"
     exit
