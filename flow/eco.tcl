@@ -173,7 +173,8 @@ foreach pin [get_pins -hierarchical *] {
     dict lappend slew_nets $net [get_full_name $pin]
 }
 dict for {net loads} $slew_nets {
-    set db_net [$block findNet $net]
+    # The database keeps the brackets of names escaped, so the net is found through a load's pin.
+    set db_net [[find_iterm [lindex $loads 0]] getNet]
     set driver ""
     foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
