@@ -9,6 +9,11 @@ set eco_clock_slew_limit 60.0
 # 40 minutes each at the top (run r29's route: 41, 46, 30 and 21 minutes for its four passes), so a second round for the
 # hold that the first round's new clock leaves move would cost as much again.
 set eco_rounds 1
-# The round's detailed route stops after its fourth pass, as the top's route does (flow/burin_bm.route.cfg.tcl), and
-# leaves what violations remain for the next run.
-set eco_route_end_iteration 3
+# The round's detailed route takes one pass. The top's route is itself capped with violations left
+# (flow/burin_bm.route.cfg.tcl), and the ECO's pass carries the new cells' wires; the remaining violations stay the
+# route's open item.
+set eco_route_end_iteration 0
+# The incremental global route's congestion loop stops after five iterations. On r29's route, with the router's default
+# of 50, the loop kept rerouting the new cells' nets against a few overflowed edges that they could not clear: after
+# two hours it stood at iteration 39, each taking about five minutes as its search window grew (stack samples).
+set eco_grt_iterations 5

@@ -129,6 +129,10 @@ if {[llength $new_cells]} {
     if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
         lappend congestion_options -resistance_aware
     }
+    # A level may cap the incremental route's congestion iterations (eco_grt_iterations); the router's default is 50.
+    if {[info exists eco_grt_iterations]} {
+        lappend congestion_options -congestion_iterations $eco_grt_iterations
+    }
     global_route -end_incremental {*}$congestion_options
     # A level may cap the router's passes (eco_route_end_iteration), since each pass at the top takes tens of minutes.
     set route_options {}
