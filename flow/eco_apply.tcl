@@ -50,7 +50,19 @@ if {[llength $new_cells]} {
     foreach inst $old_insts {
         set old_names([$inst getName]) 1
     }
-    global_route -start_incremental
+    set congestion_options {}
+    if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+        lappend congestion_options -allow_congestion
+    }
+    if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+        lappend congestion_options -resistance_aware
+    }
+    # A level may cap the incremental route's congestion iterations (eco_grt_iterations); the router's default is 50.
+    # The router takes its settings when the incremental route starts, so both calls get the same options.
+    if {[info exists eco_grt_iterations]} {
+        lappend congestion_options -congestion_iterations $eco_grt_iterations
+    }
+    global_route -start_incremental {*}$congestion_options
 
     set index 0
     set moved_leaves {}
@@ -121,17 +133,6 @@ if {[llength $new_cells]} {
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set congestion_options {}
-    if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
-        lappend congestion_options -allow_congestion
-    }
-    if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
-        lappend congestion_options -resistance_aware
-    }
-    # A level may cap the incremental route's congestion iterations (eco_grt_iterations); the router's default is 50.
-    if {[info exists eco_grt_iterations]} {
-        lappend congestion_options -congestion_iterations $eco_grt_iterations
     }
     global_route -end_incremental {*}$congestion_options
     # A level may cap the router's passes (eco_route_end_iteration), since each pass at the top takes tens of minutes.
