@@ -140,7 +140,32 @@ if {[llength $new_cells]} {
     if {[info exists eco_route_end_iteration]} {
         lappend route_options -droute_end_iter $eco_route_end_iteration
     }
-    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$route_options
+    # An incremental detailed route can stop with DRT-1231, a pin without an access point, on a net whose wires were
+    # kept (r30 at the top: the scan pins of two return FIFO registers, ten minutes into the first pass). The wires
+    # of the named pins' nets are then destroyed too and the route runs again, at most twice more.
+    set route_log $out_dir/eco${round}_route.log
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {tee -file $route_log \
+            [list detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$route_options]} message]
+        if {!$failed} break
+        set file [open $route_log]
+        set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$attempt == 3 || ![llength $found]} { error "eco: detailed route stopped: $message" }
+        set cleared 0
+        foreach {line pin} $found {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "eco: $pin is not in the database" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: detailed route attempt $attempt stopped on [expr {[llength $found] / 2}] pins without an access point,\
+            the wires of $cleared of their nets destroyed"
+    }
     set markers 0
     if {[file exists $out_dir/eco_drc.rpt]} {
         set report [open $out_dir/eco_drc.rpt]
