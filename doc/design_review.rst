@@ -279,6 +279,18 @@ interface* now give.
        -91.2 ps, TNS -18.0 ns and 867 slew misses, without overflow, in 28 minutes at four threads against two. The
        top skips the repairs on global routes (``grt_repair 0``); its slew misses are left to the routed ECO.
      - probes on r28's tree (run r29 record), run r29's global route
+   * - S17
+     - The top's first ECO round on r29's route did not finish. Its analysis stopped on the reset stages' nets,
+       whose names hold brackets that the database keeps escaped. Its incremental global route then stayed in the
+       router's congestion loop for two hours (iteration 39 of the default 50, about five minutes an iteration as the
+       search window grew, from stack samples), rerouting the new cells' nets against a few overflowed edges that
+       they could not clear. The cap and the wire-resistance cost given only to ``-end_incremental`` did not apply,
+       because the router takes its settings when the incremental route starts.
+     - medium
+     - The ECO finds each slew-limited net through a load's pin. Both incremental calls take the level's options,
+       and the top caps the loop at five iterations (``eco_grt_iterations``). The top takes one ECO round with one
+       router pass (``eco_rounds``, ``eco_route_end_iteration``); its route's violations stay its open item.
+     - run r30
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

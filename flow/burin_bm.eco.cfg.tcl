@@ -5,15 +5,15 @@ set eco_hold_margin 6.0
 set eco_slew_group 8
 # The sign-off limit at registers' clock pins is 60 ps at TT. It is held at SS here, to leave a margin.
 set eco_clock_slew_limit 60.0
-# The top takes one ECO round. Each round's detailed route passes over every tile in its first two iterations, about
-# 40 minutes each at the top (run r29's route: 41, 46, 30 and 21 minutes for its four passes), so a second round for the
-# hold that the first round's new clock leaves move would cost as much again.
+# The top's ECO settings, as run r30 ran them: one round, one router pass, and a cap of five congestion iterations on the
+# incremental global route. On r29's route the router's default of 50 iterations kept the loop rerouting the new
+# cells' nets against a few overflowed edges that they could not clear: after two hours it stood at iteration 39, each
+# taking about five minutes as its search window grew (stack samples).
 set eco_rounds 1
-# The round's detailed route takes one pass. The top's route is itself capped with violations left
-# (flow/burin_bm.route.cfg.tcl), and the ECO's pass carries the new cells' wires; the remaining violations stay the
-# route's open item.
 set eco_route_end_iteration 0
-# The incremental global route's congestion loop stops after five iterations. On r29's route, with the router's default
-# of 50, the loop kept rerouting the new cells' nets against a few overflowed edges that they could not clear: after
-# two hours it stood at iteration 39, each taking about five minutes as its search window grew (stack samples).
 set eco_grt_iterations 5
+# The top takes no ECO for now. In run r30 the round's detailed route redid its first pass over every tile as a fresh
+# route does (25,342 violations at 30% of the pass, 66,700 at 60%, against the 8,809 that it started from), and it
+# stopped three times with DRT-1231 on scan pins next to new cells. The top's repairs are to move ahead of its detailed
+# route, so that the top is routed once.
+set eco_skip "the routed ECO reroutes every tile and stops on pins without access (run r30)"
