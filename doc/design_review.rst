@@ -287,9 +287,12 @@ interface* now give.
        they could not clear. The cap and the wire-resistance cost given only to ``-end_incremental`` did not apply,
        because the router takes its settings when the incremental route starts.
      - medium
-     - The ECO finds each slew-limited net through a load's pin. Both incremental calls take the level's options,
-       and the top caps the loop at five iterations (``eco_grt_iterations``). The top takes one ECO round with one
-       router pass (``eco_rounds``, ``eco_route_end_iteration``); its route's violations stay its open item.
+     - Open. The ECO finds each slew-limited net through a load's pin. Both incremental calls take the level's
+       options, and the top caps the loop at five iterations (``eco_grt_iterations``), after which the global route
+       ended in minutes. The round's detailed route then redid its first pass over every tile, as a fresh route does
+       (25,342 violations at 30% of the pass, from 8,809), and stopped three times with DRT-1231 on scan pins beside
+       new cells; run again in the same session it went on from the failed pass's wires. The top skips the routed ECO
+       again, and its repairs are to move ahead of its detailed route so that it is routed once.
      - run r30
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two

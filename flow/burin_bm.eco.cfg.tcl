@@ -13,7 +13,7 @@ set eco_rounds 1
 set eco_route_end_iteration 0
 set eco_grt_iterations 5
 # The top takes no ECO for now. In run r30 the round's detailed route redid its first pass over every tile as a fresh
-# route does (25,342 violations at 30% of the pass, 66,700 at 60%, against the 8,809 that it started from), and it
-# stopped three times with DRT-1231 on scan pins next to new cells. The top's repairs are to move ahead of its detailed
+# route does (25,342 violations at 30% of the pass, against the 8,809 that it started from; r29's own first pass
+# counted 18,264 there), and it stopped three times with DRT-1231 on scan pins next to new cells. The top's repairs are to move ahead of its detailed
 # route, so that the top is routed once.
 set eco_skip "the routed ECO reroutes every tile and stops on pins without access (run r30)"

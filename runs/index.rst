@@ -317,3 +317,15 @@ detailed routing.
      - 8,809 (detailed route after four passes)
      - 82,837 um2, 61% (after the tree)
      - ``r29-top-resistance-route.rst``
+   * - r30
+     - both
+     - top's ECO on r29's route, four attempts stopped (flow of commits 9fdc18e to ea717d7), then ``make`` from r29's
+       route to GDS without ECO (commit 280348b); bank's ECO again by ``make`` (same database); bank from a clean clone
+       through its detailed route
+     - -249.4 (r29's route extracted, before repair)
+     -
+     - -10.9 (SS), -29.4 (FF) on r29's extracted route
+     -
+     - 25,342 at 30% of the ECO's first router pass (stopped)
+     -
+     - ``r30-top-eco.rst``

@@ -75,8 +75,28 @@ ECO attempts
        violations counted at 30% of the pass
      - ea717d7: the route's log is kept, and on DRT-1231 the named pins' nets lose their wires and the route runs again
    * - 5 (ea717d7)
-     - RESULT
-     -
+     - the route ran again twice in the same session after DRT-1231 (first on the two pins above, then on ``SE`` of
+       ``g_spine[0].u_slice.write_data[404]``). Each new attempt went on from the failed one's wires in memory: it
+       began at 25,342 violations (66,700 at 50% of its pass) and the next at 84,868, which stood at 94,819 at 20%;
+       stopped
+     - 280348b: the top skips the routed ECO again
+
+What the attempts show
+----------------------
+
+- At the top the ECO's detailed route is not incremental in cost. Its first pass covers every tile, as the route's
+  own first pass does, and it counted violations in the same way: 9,949 at 20% and 25,342 at 30% of the pass (r29's
+  own first pass: 7,456 and 18,264), against the 8,809 that the route had left. One ECO pass would therefore leave
+  the route far worse than its input, and four passes cost as much as the route itself (2 h 17 min in r29).
+- DRT-1231 fell on the scan pins (``SE``, ``SI``) of spine registers beside the ECO's new cells, in three places over
+  two attempts. Running the route again in the same session does not start from the database but from the failed
+  pass's wires, so this remedy does not serve at the top.
+- The ECO's slew list is dominated by the banks' read data into the return FIFOs (740 of 1,330 nets), which the global
+  route already counted (142 of its 944 misses at the FIFO pins, run r29).
+
+The top therefore skips the routed ECO again (``eco_skip`` in ``flow/burin_bm.eco.cfg.tcl``). The next step is to make
+the top's hold, slew and clock-leaf repairs on its global route, before the detailed route, so that the top is routed
+once; the settings that r30 used stay in the configuration.
 
 The bank
 --------

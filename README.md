@@ -16,8 +16,12 @@ ps and hold by 68.1 ps. Flat timing of both levels misses hold by 74.5 ps on pat
 spine, close to what the top reads through the bank's views (design review S13). Run r29 took the top again from its
 floorplan to its global route with the placement fix for cells stranded over the banks and a global route that assigns
 layers by wire resistance: the top's setup slack at global route went from -535.9 ps (r28) to -61.5 ps without repair
-(design review S14, S16). Its detailed route left 8,809 violations after four passes (r27: 2,781); the ECO on it is
-the next step. See the table and `signoff/pending`.
+(design review S14, S16). Its detailed route left 8,809 violations after four passes (r27: 2,781). Run r30 tried the
+top's first ECO round on that route. Extracted, the route reads setup -249.4 ps at SS and hold -29.4 ps at FF, with
+1,330 nets over the slew limit. The round's detailed route redid its first pass over every tile, as a fresh route
+does (25,342 violations at 30% of the pass), and stopped three times on pins without access, so the top skips the
+routed ECO again and its repairs are to move ahead of its detailed route (design review S17). See the table and
+`signoff/pending`.
 
 ## Targets and results
 
@@ -38,6 +42,8 @@ the next step. See the table and `signoff/pending`.
 | Top clock tree, r29 | 0 or better | setup -56.6 ps (TNS -2.65 ns), hold +7.4 ps at SS and +4.7 ps at FF after 7,841 hold buffers; the lntx output gate's enable -74.6 ps (r28: -369.4 ps, gate -157.7 ps) | r29 |
 | Top global route, r29 (layers by wire resistance, no repair) | no overflow | no overflow; setup -61.5 ps (TNS -12.1 ns), hold -16.4 ps at SS and -18.6 ps at FF, 944 slew and capacitance misses left to the ECO (r28's route read -535.9 ps before repair) | r29 |
 | Top detailed route, r29 | no violation | 8,809 violations after four passes (capped at iteration 3), 2 h 17 min at eight threads, no ECO yet (open) | r29 |
+| Top setup and hold on r29's extracted route (the ECO's first session) | 0 or better | setup -249.4 ps at SS (-136.9 ps after 5,088 swaps to SLVT), hold -10.9 ps at SS and -29.4 ps at FF; 1,330 nets over 320 ps of slew and 31 clock leaves over 60 ps, none repaired (open) | r30 |
+| Top ECO round on r29's route | a routed database no worse than its input | not reached: the round's router pass covered every tile (25,342 violations at 30%, from 8,809) and stopped three times with DRT-1231; the top skips the ECO (open) | r30 |
 | Top clock tree, hold after repair | 0 or better | +5.1 ps at SS and -3.6 ps at FF after 7,678 hold buffers, setup -144.1 ps and TNS -429.7 ps at SS (`make cts-burin_bm`, estimated wires) | r26 |
 | Top scan chains (flush of the netlist after the tree) | every chain | 21 chains, 33,688 flops, PASS in 225 s of Verilator (the tree of `make cts-burin_bm`, chains cut again by clock leaf) | r26 |
 | Top scan chains (flush of the final netlist) | every chain | 21 chains, 33,688 flops, PASS in 1,779 s of Icarus (`final.v` with the bank's netlist in each bank) | r27 |
@@ -108,7 +114,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make model` | runs the Murphi models (outside CI, about four minutes) |
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
-| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `final` runs the ECO on the routed database (two rounds on the bank, one on the top with its detailed route capped at four passes, see `flow/burin_bm.eco.cfg.tcl`) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
+| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it for now, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
