@@ -111,3 +111,20 @@ environment (``env -i``) beside these runs. Its synthesized netlist and its cloc
 as in ``build/``; its placed database differs in the orientation of two cells (``_25643_`` FS against S, one forward
 mux register N against FN), its global route database in 36 bytes and its routed database in 184 bytes; its route
 ended with 0 violations. The clone's build was stopped before its ECO, which the later commits changed.
+
+r29's route to GDS
+------------------
+
+With the ECO skipped, ``make final-burin_bm`` (commit 280348b) took r29's routed database through fill, extraction and
+GDS in about five minutes. The final stage read the same figures as the ECO's extraction: setup -249.4 ps at SS (TNS
+-133.7 ns), hold -10.9 ps at SS and -29.4 ps at FF (TNS -7.7 ns), 82,837 um2 at 61%. Its slew report lists 1,497
+pins over the limit, the worst the 18 reset stages' ``scan_mode`` pins at 1.46 ns.
+
+The project's own checks on this layout:
+
+- ``scripts/physical_targets.tcl``: PASS, utilization 60.9%, SLVT 2.2% of the top's cells (1.8% with four banks),
+  aspect 1.61, channels 9.97 um, 1,210 pins.
+- ``scripts/flat_timing.tcl``: FAIL, setup -249.4 ps at SS (TNS -189.7 ns), hold -26.1 ps at SS and -35.6 ps at FF,
+  clock arrival spread 169.7 ps at SS and 116.2 ps at FF, every driver with a load annotated. As in run r27 (design
+  review S13), flat hold reads a few picoseconds worse than the top's own timing through the bank's views.
+

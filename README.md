@@ -58,6 +58,8 @@ routed ECO again and its repairs are to move ahead of its detailed route (design
 | Top detailed route | no violation | 2,781 violations after four passes (capped at iteration 3; 57,805, 23,073, 22,308, 2,781), all but 8 in the spine, 1 h 55 min at eight threads (`make`, flow of commit 0baa8bc) (open) | r27 |
 | Top setup and hold after routing, through the bank's views | 0 or better | setup -356.2 ps at SS (TNS -267 ns), hold -58.0 ps at SS and -68.1 ps at FF, no ECO round (open) | r27 |
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -356.2 ps at SS, hold -68.4 ps at SS and -74.5 ps at FF, clock spread 279.3 ps at SS, every driver with a load annotated (design review S13) | r27 |
+| Flat timing, both levels, on r29's route to GDS without ECO (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -249.4 ps at SS (TNS -189.7 ns), hold -26.1 ps at SS and -35.6 ps at FF, clock spread 169.7 ps at SS, every driver with a load annotated | r30 |
+| Top utilization, aspect, channels, on r29's route to GDS (`scripts/physical_targets.tcl`) | 1.6:1, channels at most 12 um, SLVT at most 25% | PASS: 60.9% of the core, aspect 1.61, channels 9.97 um, SLVT 2.2% (1.8% with four banks) | r30 |
 | Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 16 checks pass: routing (2,631 violations), drc, lvs (255 shorts), slack, clocks, electrical, macros, ir (5.24%) and record fail, size and mutants stay open; structure, crossings and gatesim failed and are mended since (open) | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
