@@ -128,3 +128,29 @@ The project's own checks on this layout:
   clock arrival spread 169.7 ps at SS and 116.2 ps at FF, every driver with a load annotated. As in run r27 (design
   review S13), flat hold reads a few picoseconds worse than the top's own timing through the bank's views.
 
+Sign-off's timing checks on this layout
+---------------------------------------
+
+``signoff run signoff/burin_bm.toml --only timing -j 8 --out build/signoff/r30-burin_bm-timing`` (signoff 1.6d) ran
+beside the flat timing. Its own extraction and the corners, parasitics, slack and electrical checks finished after
+about 20 minutes; clocks, sdc, constrained and exceptions had not finished after 41 minutes and the run was stopped at
+the session's end, so they have no figure from this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - corners, parasitics
+     - pass
+   * - slack (open)
+     - setup -249.4 ps at SS in func, 1,884 of 41,754 endpoints, 133.7 ns in all (a return FIFO's ``pop`` register to
+       ``u_output_dmar.entry[55]``); hold -10.9, -11.4 and -29.4 ps at SS, TT and FF in both modes (69, 306 and 1,306
+       endpoints; the banks' read data into the return FIFOs at SS and TT, a bank's free count into
+       ``bank_free_count[12]`` at FF)
+   * - electrical (open)
+     - 1,497, 655 and 433 pins over the 320 ps slew limit at SS, TT and FF in both modes, the worst the reset stages'
+       ``scan_mode`` pins (1.456 ns at SS)
+
+These agree with the final stage's own figures to the tenth of a picosecond.
+

@@ -60,6 +60,7 @@ routed ECO again and its repairs are to move ahead of its detailed route (design
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -356.2 ps at SS, hold -68.4 ps at SS and -74.5 ps at FF, clock spread 279.3 ps at SS, every driver with a load annotated (design review S13) | r27 |
 | Flat timing, both levels, on r29's route to GDS without ECO (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -249.4 ps at SS (TNS -189.7 ns), hold -26.1 ps at SS and -35.6 ps at FF, clock spread 169.7 ps at SS, every driver with a load annotated | r30 |
 | Top utilization, aspect, channels, on r29's route to GDS (`scripts/physical_targets.tcl`) | 1.6:1, channels at most 12 um, SLVT at most 25% | PASS: 60.9% of the core, aspect 1.61, channels 9.97 um, SLVT 2.2% (1.8% with four banks) | r30 |
+| Top sign-off timing checks on r29's route to GDS without ECO (`signoff run ... --only timing`) | SIGNOFF PASS | slack open: setup -249.4 ps at SS (1,884 endpoints, 133.7 ns), hold -10.9, -11.4 and -29.4 ps at SS, TT and FF, both modes; electrical open: 1,497 pins over the slew limit at SS (worst 1.456 ns, the reset stages' `scan_mode` pins); corners and parasitics pass; clocks, sdc, constrained and exceptions had not finished after 41 minutes and were stopped at the session's end (open) | r30 |
 | Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 16 checks pass: routing (2,631 violations), drc, lvs (255 shorts), slack, clocks, electrical, macros, ir (5.24%) and record fail, size and mutants stay open; structure, crossings and gatesim failed and are mended since (open) | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
