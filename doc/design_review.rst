@@ -294,6 +294,18 @@ interface* now give.
        new cells; run again in the same session it went on from the failed pass's wires. The top skips the routed ECO
        again, and its repairs are to move ahead of its detailed route so that it is routed once.
      - run r30
+   * - S18
+     - Timing on the top's global routes read far better than on its extracted route: setup -61.5 ps at SS against
+       -249.4 ps on r29, with 944 slew misses against 1,497. A repair on global routes would then miss most of what
+       sign-off finds. The detailed route is 7% shorter than the global one, so detours are not the cause. The
+       horizontal layers carry 1.27 to 1.44 times the platform's capacitance, because the spine packs them at minimum
+       spacing, and the routed vias (1.32 million against 0.95 million) add resistance.
+     - high
+     - The top's repairs on global routes time a calibrated estimate: each layer's resistance and capacitance scaled
+       by factors fitted over 2,169 nets of r29's extraction (``flow/burin_bm.grt.cfg.tcl``). On r29 it read -221.2 ps,
+       and with 20 ps of setup margin and 20% of slew margin it caught 99.9% of the failing endpoints and 99.6% of the
+       slew misses. The factors come from one layout and are to be checked on the next route (run r32).
+     - calibration probes on r29's global route and extraction, run r32
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

@@ -1,5 +1,5 @@
 source flow/load.tcl
-source flow/eco_procs.tcl
+source flow/repair_procs.tcl
 source flow/$level.eco.cfg.tcl
 if {[info exists eco_skip] || ([info exists eco_rounds] && $::env(ECO_ROUND) > $eco_rounds)} {
     file copy -force $out_dir/$::env(ECO_FROM).odb $out_dir/$::env(ECO_TO).odb
@@ -46,10 +46,6 @@ if {[llength $new_cells]} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    set old_insts [$block getInsts]
-    foreach inst $old_insts {
-        set old_names([$inst getName]) 1
-    }
     set congestion_options {}
     if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
         lappend congestion_options -allow_congestion
@@ -64,73 +60,7 @@ if {[llength $new_cells]} {
     }
     global_route -start_incremental {*}$congestion_options
 
-    set index 0
-    set moved_leaves {}
-    foreach entry $new_cells {
-        if {[lindex $entry 0] in {clock tie}} {
-            if {[lindex $entry 0] eq "clock"} {
-                lassign $entry kind cell parent leaf pins x y
-            } else {
-                lassign $entry kind cell leaf pins x y
-            }
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_${kind}_${round}_$index]
-            set output [odb::dbNet_create $block eco_${kind}_net_${round}_$index]
-            if {$kind eq "clock"} {
-                $output setSigType CLOCK
-                [$buffer findITerm A] connect [$block findNet $parent]
-                [$buffer findITerm Y] connect $output
-            } else {
-                [$buffer findITerm [expr {[$buffer findITerm L] ne "NULL" ? "L" : "H"}]] connect $output
-            }
-            foreach pin_name $pins {
-                set iterm [find_iterm $pin_name]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend moved_leaves $leaf
-            incr index
-            continue
-        }
-        switch [lindex $entry 0] {
-            hold {
-                lassign $entry kind cell pin_name
-                set iterm [find_iterm $pin_name]
-                lassign [[$iterm getInst] getLocation] x y
-                set net [[$iterm getNet] getName]
-                set loads [list $pin_name]
-            }
-            slew {
-                lassign $entry kind cell net loads x y
-            }
-        }
-        insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_${kind}_${round}_$index -net_name eco_${kind}_net_${round}_$index
-        incr index
-    }
-
-    # The new cells take unique suffixes, so they and their nets are found by difference.
-    set touched {}
-    foreach inst [$block getInsts] {
-        if {[info exists old_names([$inst getName])]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-        }
-    }
-
-    foreach inst $old_insts {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    detailed_placement {*}$legalize_options
-    foreach inst $old_insts {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    foreach leaf $moved_leaves {
-        dict set touched $leaf [$block findNet $leaf]
-    }
+    set touched [insert_repair_cells $new_cells eco $round $legalize_options]
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -172,7 +102,7 @@ if {[llength $new_cells]} {
         set markers [regexp -all -line {^\s*violation type:} [read $report]]
         close $report
     }
-    puts "eco: $index cells inserted, $markers detailed route violations"
+    puts "eco: [llength $new_cells] cells inserted, $markers detailed route violations"
 }
 check_placement -verbose
 write_db $out_dir/$::env(ECO_TO).odb

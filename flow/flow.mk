@@ -59,7 +59,7 @@ OPENROAD_RUN = env THREADS=$(FLOW_THREADS) LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPEN
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/floorplan.hash $(BUILD)/%/scan.hash $(BUILD)/%/pdn.hash \
 	$(BUILD)/%/place.hash $(BUILD)/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/1_scan.odb $(BUILD)/%/2_pdn.odb \
 	$(BUILD)/%/3_place.odb $(BUILD)/bm_bank/bm_bank_%.lib $(BUILD)/%/stitch.hash $(BUILD)/%/cts.hash \
-	$(BUILD)/%/grt.hash $(BUILD)/%/route.hash $(BUILD)/%/eco.hash $(BUILD)/%/final.hash $(BUILD)/%/gds.hash $(BUILD)/%/3_stitch.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_grt.odb \
+	$(BUILD)/%/grt.hash $(BUILD)/%/grt_repair.hash $(BUILD)/%/route.hash $(BUILD)/%/eco.hash $(BUILD)/%/final.hash $(BUILD)/%/gds.hash $(BUILD)/%/3_stitch.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_grt.odb $(BUILD)/%/5_grt_repair.odb \
 	$(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.odb $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/bm_bank/views/bm_bank_%.lib
 
 # SYNTHESIS
@@ -127,7 +127,16 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/grt.hash
 	$(call run,$(BUILD)/$*/grt.log,$(OPENROAD_RUN) flow/grt.tcl)
 	@grep -E "^(global route:|tns|Design area)|GRT-0096|Total wire length =" $(BUILD)/$*/grt.log
 
-$(BUILD)/%/route.hash: $(BUILD)/%/5_grt.odb flow/route.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl flow/%.backend.cfg.tcl \
+# Cell repairs on the global routes, at a level that sets them in its flow/LEVEL.grt.cfg.tcl.
+$(BUILD)/%/grt_repair.hash: $(BUILD)/%/5_grt.odb flow/grt_repair.tcl flow/repair_procs.tcl $(OPENROAD_SCRIPTS) \
+		flow/%.cfg.tcl flow/%.backend.cfg.tcl $$(wildcard flow/$$*.grt.cfg.tcl) $$(SDC_$$*) FORCE
+	$(hash_inputs)
+
+$(BUILD)/%/5_grt_repair.odb: $(BUILD)/%/grt_repair.hash
+	$(call run,$(BUILD)/$*/grt_repair.log,$(OPENROAD_RUN) flow/grt_repair.tcl)
+	@grep -E "^global route repair:|GRT-0096" $(BUILD)/$*/grt_repair.log
+
+$(BUILD)/%/route.hash: $(BUILD)/%/5_grt_repair.odb flow/route.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl flow/%.backend.cfg.tcl \
 		$$(wildcard flow/$$*.route.cfg.tcl) $$(SDC_$$*) FORCE
 	$(hash_inputs)
 
@@ -138,7 +147,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.hash
 # ECO ON THE ROUTED DATABASE
 # One session times the extracted wires and lists the changes, a second makes them on the routed database. A second
 # round mends the hold that the first round's new clock leaves move.
-$(BUILD)/%/eco.hash: $(BUILD)/%/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_procs.tcl flow/%.eco.cfg.tcl \
+$(BUILD)/%/eco.hash: $(BUILD)/%/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/repair_procs.tcl flow/%.eco.cfg.tcl \
 		$(OPENROAD_SCRIPTS) flow/%.cfg.tcl \
 		flow/%.backend.cfg.tcl $$(SDC_$$*) FORCE
 	$(hash_inputs)

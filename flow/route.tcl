@@ -4,14 +4,14 @@ source flow/$level.backend.cfg.tcl
 if {[file exists flow/$level.route.cfg.tcl]} {
     source flow/$level.route.cfg.tcl
 }
-read_db $out_dir/5_grt.odb
+read_db $out_dir/5_grt_repair.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-if {![grt::have_routes]} { error "no global routes in 5_grt.odb" }
+if {![grt::have_routes]} { error "no global routes in 5_grt_repair.odb" }
 
 # DETAILED ROUTE
 set route_options {}

@@ -117,7 +117,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make model` | runs the Murphi models (outside CI, about four minutes) |
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
-| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it for now, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
+| `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `route` first makes the top's slew, clock-leaf and hold repairs on its global routes (`flow/burin_bm.grt.cfg.tcl`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
