@@ -2,7 +2,10 @@
 # The top is detail-routed once, so its slew, clock leaf and hold repairs are made on the global routes, with the
 # routed ECO's choices, and the new cells' nets are routed incrementally. Each step is one batch, because repair
 # commands reroute and scan the whole grid for every cell that they add at this level.
-set grt_cell_repair 1
+# The top takes none of these for now. On r29's global route they added 4,682 cells, most of them in the spine, and the
+# detailed route's first pass then counted 135,739 violations at 30% of its tiles, against 18,264 on r29 itself; it
+# counted 135,988 without the hold cells (run r32).
+set grt_cell_repair 0
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5
 # Global-route parasitics are calibrated on r29's extracted route against its global route, fitted per layer over
@@ -28,3 +31,5 @@ set grt_clock_slew_limit [expr {60.0 * 0.8}]
 # Routed hold read up to 11 ps worse than the platform's estimate (r29: -29.4 ps at FF against -18.6), on top of the
 # routed ECO's margin of 6 ps.
 set grt_hold_margin 16.0
+# Rounds of hold delay cells.
+set grt_hold_rounds 2

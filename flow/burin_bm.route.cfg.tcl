@@ -1,5 +1,5 @@
 # DETAILED ROUTE
-# A pass over the whole top takes 40 to 46 minutes at eight threads, and the fourth pass, over the violations
-# only, 21 minutes (run r29: 59,852, 32,898, 32,924 and 8,809 violations after the four passes). The route stops after
-# iteration 5, two passes more, since the top is routed once and takes no routed ECO.
-set route_end_iteration 5
+# A scratch route of run r26's tree took about 40 minutes a pass at six threads and left 48,698 violations after the
+# first pass and 16,248 after the second. The first pass to GDS stops after iteration 3, the fourth pass, violations
+# left (run r27: 57,805, 23,073, 22,308 and 2,781 violations after the four passes).
+set route_end_iteration 3

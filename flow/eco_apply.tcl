@@ -2,7 +2,9 @@ source flow/load.tcl
 source flow/repair_procs.tcl
 source flow/$level.eco.cfg.tcl
 if {[info exists eco_skip] || ([info exists eco_rounds] && $::env(ECO_ROUND) > $eco_rounds)} {
+    # A copy keeps its source's date, which make would take for a stale stage.
     file copy -force $out_dir/$::env(ECO_FROM).odb $out_dir/$::env(ECO_TO).odb
+    file mtime $out_dir/$::env(ECO_TO).odb [clock seconds]
     puts "eco: round $::env(ECO_ROUND) skipped, $::env(ECO_TO).odb is a copy of $::env(ECO_FROM).odb"
     exit
 }

@@ -6,7 +6,9 @@ if {[file exists flow/$level.grt.cfg.tcl]} {
     source flow/$level.grt.cfg.tcl
 }
 if {![info exists grt_cell_repair] || !$grt_cell_repair} {
+    # A copy keeps its source's date, which make would take for a stale stage.
     file copy -force $out_dir/5_grt.odb $out_dir/5_grt_repair.odb
+    file mtime $out_dir/5_grt_repair.odb [clock seconds]
     puts "global route repair: none at this level, 5_grt_repair.odb is a copy of 5_grt.odb"
     exit
 }
@@ -89,13 +91,14 @@ insert_and_route [choose_slew_cells "global route repair" $grt_slew_limit $grt_s
 report_global_route "after second slew"
 
 # HOLD
-# After the new clock leaves, so that the delay cells see their arrivals.
-# A second pass mends what one delay cell left short.
+# After the new clock leaves, so that the delay cells see their arrivals. Each further round mends what one delay
+# cell left short.
 puts "global route repair: [swap_for_hold $corners $hold_swap_setup_room] cells made slower for hold"
-insert_and_route [choose_hold_cells "global route repair" $corners $grt_hold_margin $eco_hold_setup_room] 3
-report_global_route "after hold"
-insert_and_route [choose_hold_cells "global route repair" $corners $grt_hold_margin $eco_hold_setup_room] 4
-report_global_route after
+for {set round 1} {$round <= $grt_hold_rounds} {incr round} {
+    insert_and_route [choose_hold_cells "global route repair" $corners $grt_hold_margin $eco_hold_setup_room] \
+        [expr {$round + 2}]
+    report_global_route "after hold round $round"
+}
 report_check_types -max_slew -max_capacitance -violators > $out_dir/grt_repair_electrical.txt
 set file [open $out_dir/grt_repair_electrical.txt]
 puts "global route repair: [regexp -all {VIOLATED} [read $file]] slew and capacitance misses left"
