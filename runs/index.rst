@@ -329,3 +329,24 @@ detailed routing.
      - 25,342 at 30% of the ECO's first router pass (stopped)
      -
      - ``r30-top-eco.rst``
+   * - r31
+     - top
+     - whole sign-off run with ``--record`` on r29's route without ECO (the GDS of r30, flow of commit 8db9a48)
+     - -249.4 (sign-off, SS)
+     - -133,700 (sign-off, SS)
+     - -10.9 (SS), -29.4 (FF)
+     -
+     - 8,417 (sign-off's routing check), 1,199 drc markers in 288 windows
+     - 82,837 um2, 61%
+     - ``r31-top-signoff.rst``
+   * - r32
+     - top
+     - repairs on r29's global route (commit 1dbf6ef), two detailed routes stopped in their first pass; calibration
+       probes of the global-route estimate
+     - -221.2 (calibrated global route), -167.4 after repair
+     -
+     - +13.2 (SS), -33.2 (FF) after repair, calibrated
+     - none reported
+     - 135,739 at 30% of the first pass (stopped)
+     -
+     - ``r32-top-grt-repair.rst``

@@ -11,3 +11,20 @@ bm_bank,setup_slack_ns,0.017569
 bm_bank,synth_cells,16416
 bm_bank,timed_endpoints,17074
 bm_bank,wire_length_um,276916
+burin_bm,bench_cycles,24118
+burin_bm,bench_idle_latency_cycles,21
+burin_bm,bench_port_rate_min,0.9984
+burin_bm,bench_short_rate_min,1
+burin_bm,cell_area_um2,14412.4
+burin_bm,core_area_um2,135922
+burin_bm,die_area_um2,137564
+burin_bm,excepted_endpoints,296
+burin_bm,exceptions,10
+burin_bm,hold_slack_ns,-0.029428
+burin_bm,max_delays_ns,0.943
+burin_bm,period_ns,0.943
+burin_bm,power_mw,285.524
+burin_bm,setup_slack_ns,-0.249433
+burin_bm,synth_cells,64733
+burin_bm,timed_endpoints,84711
+burin_bm,wire_length_um,1.65804e+06
