@@ -292,8 +292,12 @@ interface* now give.
        ended in minutes. The round's detailed route then redid its first pass over every tile, as a fresh route does
        (25,342 violations at 30% of the pass, from 8,809), and stopped three times with DRT-1231 on scan pins beside
        new cells; run again in the same session it went on from the failed pass's wires. The top skips the routed ECO
-       again, and its repairs are to move ahead of its detailed route so that it is routed once.
-     - run r30
+       again, and its repairs are to move ahead of its detailed route so that it is routed once. They did so in
+       run r32 (``flow/grt_repair.tcl``), but with the new cells the router's first pass counted 135,739
+       violations at 30% of its tiles against 18,264 on r29, with or without the hold cells, so the top takes none
+       of them for now. A full global route of the repaired netlist needed 23 extra iterations against 9 to clear
+       the overflow that the incremental routes had not reported, so the spine needs more routing room first.
+     - runs r30, r32
    * - S18
      - Timing on the top's global routes read far better than on its extracted route: setup -61.5 ps at SS against
        -249.4 ps on r29, with 944 slew misses against 1,497. A repair on global routes would then miss most of what
@@ -304,7 +308,8 @@ interface* now give.
      - The top's repairs on global routes time a calibrated estimate: each layer's resistance and capacitance scaled
        by factors fitted over 2,169 nets of r29's extraction (``flow/burin_bm.grt.cfg.tcl``). On r29 it read -221.2 ps,
        and with 20 ps of setup margin and 20% of slew margin it caught 99.9% of the failing endpoints and 99.6% of the
-       slew misses. The factors come from one layout and are to be checked on the next route (run r32).
+       slew misses. The factors come from one layout. No route has checked them yet, since both routes of run r32
+       were stopped in their first pass.
      - calibration probes on r29's global route and extraction, run r32
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two

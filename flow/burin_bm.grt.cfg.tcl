@@ -4,7 +4,8 @@
 # commands reroute and scan the whole grid for every cell that they add at this level.
 # The top takes none of these for now. On r29's global route they added 4,682 cells, most of them in the spine, and the
 # detailed route's first pass then counted 135,739 violations at 30% of its tiles, against 18,264 on r29 itself; it
-# counted 135,988 without the hold cells (run r32).
+# counted 135,988 without the hold cells. A full global route of the repaired netlist needed 23 extra iterations
+# against 9 and detoured to -785.6 ps of setup (run r32), so the cells overflow the spine.
 set grt_cell_repair 0
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5

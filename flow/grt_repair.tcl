@@ -99,6 +99,22 @@ for {set round 1} {$round <= $grt_hold_rounds} {incr round} {
         [expr {$round + 2}]
     report_global_route "after hold round $round"
 }
+# FULL GLOBAL ROUTE
+# A level may route every net again once the cells are in, so that the detailed route gets guides from one route over
+# the whole repaired netlist rather than from the incremental ones.
+if {[info exists grt_repair_reroute] && $grt_repair_reroute} {
+    set congestion_options [list -congestion_iterations $grt_iterations]
+    if {[info exists grt_allow_congestion] && $grt_allow_congestion} {
+        lappend congestion_options -allow_congestion
+    }
+    if {[info exists grt_resistance_aware] && $grt_resistance_aware} {
+        lappend congestion_options -resistance_aware
+    }
+    file delete $out_dir/congestion_repair.rpt
+    pin_access
+    global_route {*}$congestion_options -congestion_report_file $out_dir/congestion_repair.rpt -verbose
+    report_global_route "after the full route"
+}
 report_check_types -max_slew -max_capacitance -violators > $out_dir/grt_repair_electrical.txt
 set file [open $out_dir/grt_repair_electrical.txt]
 puts "global route repair: [regexp -all {VIOLATED} [read $file]] slew and capacitance misses left"
