@@ -25,8 +25,9 @@ first recorded whole sign-off run, on r29's route without ECO: every miss is on 
 249.4 ps, hold by 29.4 ps, with 8,417 router violations. Run r32 moved the slew, clock-leaf and hold repairs onto the
 global routes, with the global-route estimate calibrated to r29's extraction (design review S18). The repaired
 database met hold at SS and left 48 slew misses, but the detailed route's first pass then counted seven times the
-violations of r29's, so both of its routes were stopped and the top takes no repairs on global routes for now. See the
-table and `signoff/pending`.
+violations of r29's, so both of its routes were stopped. A full global route of the repaired netlist showed that the
+new cells overflow the spine, so the top takes no repairs on global routes until the spine has more routing room. See
+the table and `signoff/pending`.
 
 ## Targets and results
 
@@ -67,7 +68,7 @@ table and `signoff/pending`.
 | Top utilization, aspect, channels, on r29's route to GDS (`scripts/physical_targets.tcl`) | 1.6:1, channels at most 12 um, SLVT at most 25% | PASS: 60.9% of the core, aspect 1.61, channels 9.97 um, SLVT 2.2% (1.8% with four banks) | r30 |
 | Top sign-off timing checks on r29's route to GDS without ECO (`signoff run ... --only timing`) | SIGNOFF PASS | slack open: setup -249.4 ps at SS (1,884 endpoints, 133.7 ns), hold -10.9, -11.4 and -29.4 ps at SS, TT and FF, both modes; electrical open: 1,497 pins over the slew limit at SS (worst 1.456 ns, the reset stages' `scan_mode` pins); corners and parasitics pass; clocks, sdc, constrained and exceptions had not finished after 41 minutes and were stopped at the session's end (open) | r30 |
 | Top sign-off run on r29's route without ECO (`signoff run signoff/burin_bm.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 19 checks pass; macros and record failed only on their stale pending rows, since removed; open: routing (8,417 violations, 1,856 shorts), drc (14 of 17 rules in 288 windows), lvs (439 shorts), slack (setup -249.4 ps, hold -29.4 ps at FF), clocks (clock-pin slew 142.8 ps at TT; port skew 31.3 ps passes), electrical (1,497 pins over at SS), ir (2.68%), mutants, size | r31 |
-| Top repairs on global routes (`flow/grt_repair.tcl`, calibrated estimate) | a route no worse than without them | on r29's global route: setup -221.2 to -167.4 ps, hold +13.2 ps at SS and -33.2 ps at FF, 48 slew misses, 4,682 cells; the detailed route's first pass counted 135,739 violations at 30% of its tiles against 18,264 for r29 (135,988 without the hold cells), both routes stopped; the top leaves the stage off (open) | r32 |
+| Top repairs on global routes (`flow/grt_repair.tcl`, calibrated estimate) | a route no worse than without them | on r29's global route: setup -221.2 to -167.4 ps, hold +13.2 ps at SS and -33.2 ps at FF, 48 slew misses, 4,682 cells; the detailed route's first pass counted 135,739 violations at 30% of its tiles against 18,264 for r29 (135,988 without the hold cells), both routes stopped; a full global route of the repaired netlist needed 23 extra iterations against 9 and detoured to -785.6 ps; the top leaves the stage off (open) | r32 |
 | Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 16 checks pass: routing (2,631 violations), drc, lvs (255 shorts), slack, clocks, electrical, macros, ir (5.24%) and record fail, size and mutants stay open; structure, crossings and gatesim failed and are mended since (open) | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
