@@ -28,7 +28,11 @@ set strap_pitch 5.4
 # PLACEMENT
 set scan_chains_stitched 0
 set stranded_cell_ceiling [expr {$core_margin + $spine_height}]
-set place_density 0.55
+# At 0.55 the spine's cells gathered under the banks' pins: after r29's tree its rows 50 to 60, 60 to 70 and 70 to
+# 80 um up held cells over 46%, 60% and 76% of their area, and the rows below 50 um under 7%. The detailed route's
+# violations lie in that band (run r29), and the repairs on global routes overflowed it (run r32). The placer's
+# target grew by about 1.4 times to the peak after the tree there, so 0.40 aims at a peak near 0.55.
+set place_density 0.40
 # Kept repairs during timing-driven placement grew the cells by 5.6% at 63% overflow, and the placer then diverged at
 # 16% and reverted to 23% (run r05). Here the placer's repairs stay virtual and its steps are shorter. The placer
 # also spreads cells where its own congestion estimate runs high.
