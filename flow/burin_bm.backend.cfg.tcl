@@ -27,9 +27,13 @@ set port_clock_inputs {lnrx_* dmaw_*}
 set port_leaf_late 10.0
 # A BUFx12f repeater and 40 um of clock wire at SS, as estimated at placement.
 set macro_clock_repeater_delay 20.0
-# The bank's mean register clock arrival at SS behind its clk pin (r12's clock tree: 263.8 ps), by which its pin is
-# clocked ahead of the top's registers.
-set block_clock_advance 264.0
+# The bank's pin is clocked ahead of the top's registers by about the bank's mean register clock arrival behind it
+# (263.8 ps at SS on its tree). Timed flat on r29's extracted route, that left the banks' registers 15.6 to 38.1 ps
+# (25.7 ps on average) ahead of the top's at SS, and the crossings leaned the same way: 1,217 endpoints from the top
+# into the banks failed setup at SS (worst -205.0 ps) and 593 and 1,261 from the banks failed hold at SS and FF,
+# while only 54 endpoints from the banks had less than 40 ps of setup slack (21 failing, worst -40.7 ps; run r33
+# probe). The advance is 40 ps smaller: 26 ps to balance the registers and 14 ps towards the side that misses more.
+set block_clock_advance 224.0
 set setup_margin 10.0
 # Detailed routes read long nets slower than global ones (run r06: +10.1 ps at global route, -34.1 ps routed).
 set route_setup_margin 40.0
