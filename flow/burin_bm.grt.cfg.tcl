@@ -2,11 +2,12 @@
 # The top is detail-routed once, so its slew, clock leaf and hold repairs are made on the global routes, with the
 # routed ECO's choices, and the new cells' nets are routed incrementally. Each step is one batch, because repair
 # commands reroute and scan the whole grid for every cell that they add at this level.
-# The top takes none of these for now. On r29's global route they added 4,682 cells, most of them in the spine, and the
-# detailed route's first pass then counted 135,739 violations at 30% of its tiles, against 18,264 on r29 itself; it
-# counted 135,988 without the hold cells. A full global route of the repaired netlist needed 23 extra iterations
-# against 9 and detoured to -785.6 ps of setup (run r32), so the cells overflow the spine.
-set grt_cell_repair 0
+# On r29's global route they added 4,682 cells, most of them in the spine's top rows, which already held cells over
+# 76% of their area, and the detailed route's first pass then counted 135,739 violations at 30% of its tiles, against
+# 18,264 on r29 itself; it counted 135,988 without the hold cells, and r29's route with the threshold swaps alone
+# counted what r29's did (runs r32, r33). A full global route of the repaired netlist needed 23 extra iterations
+# against 9 and detoured to -785.6 ps of setup. The top takes them again on r33's placement, whose top rows hold 62%.
+set grt_cell_repair 1
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5
 # Global-route parasitics are calibrated on r29's extracted route against its global route, fitted per layer over
