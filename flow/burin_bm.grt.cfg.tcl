@@ -6,8 +6,10 @@
 # 76% of their area, and the detailed route's first pass then counted 135,739 violations at 30% of its tiles, against
 # 18,264 on r29 itself; it counted 135,988 without the hold cells, and r29's route with the threshold swaps alone
 # counted what r29's did (runs r32, r33). A full global route of the repaired netlist needed 23 extra iterations
-# against 9 and detoured to -785.6 ps of setup. The top takes them again on r33's placement, whose top rows hold 62%.
-set grt_cell_repair 1
+# against 9 and detoured to -785.6 ps of setup. On r33's placement, whose top rows hold 62%, they added 4,126 cells
+# and the first router pass again counted 108,123 violations at 30% of its tiles and 152,427 at 40%, so it was stopped
+# and the top takes none of them for now (run r33).
+set grt_cell_repair 0
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5
 # Global-route parasitics are calibrated on r29's extracted route against its global route, fitted per layer over
