@@ -296,8 +296,13 @@ interface* now give.
        run r32 (``flow/grt_repair.tcl``), but with the new cells the router's first pass counted 135,739
        violations at 30% of its tiles against 18,264 on r29, with or without the hold cells, so the top takes none
        of them for now. A full global route of the repaired netlist needed 23 extra iterations against 9 to clear
-       the overflow that the incremental routes had not reported, so the spine needs more routing room first.
-     - runs r30, r32
+       the overflow that the incremental routes had not reported. On r33's spread placement (row S19) the first
+       pass again counted 108,123 at 30%, while a full global route of the repaired netlist ended after nine extra
+       iterations and its first pass counted 20,782 at 30%, against 15,653 without repairs. An incremental route in a
+       session that read its global route from the database appears to start from a grid without the other nets'
+       usage, so the incremental guides were the cause. The top now routes every net again after its repairs
+       (``grt_repair_reroute``); that flow has not been detail-routed to its end yet.
+     - runs r30, r32, r33
    * - S18
      - Timing on the top's global routes read far better than on its extracted route: setup -61.5 ps at SS against
        -249.4 ps on r29, with 944 slew misses against 1,497. A repair on global routes would then miss most of what
@@ -311,6 +316,22 @@ interface* now give.
        slew misses. The factors come from one layout. No route has checked them yet, since both routes of run r32
        were stopped in their first pass.
      - calibration probes on r29's global route and extraction, run r32
+   * - S19
+     - The top's cells gathered in the spine's top rows, under the banks' pins: after r29's tree the band 70 to 80 um
+       up held cells over 76% of its area, 60 to 70 um 60%, and the rows below 50 um under 7%. The detailed route's
+       violations and run r32's repair cells lie in that band. Timed flat on r29's route, the banks' registers were
+       also clocked 25.7 ps ahead of the top's at SS, and the crossings leaned that way: 1,217 setup misses into the
+       banks at SS and 1,261 hold misses out of them at FF, against 21 setup misses out of them.
+     - high
+     - The top places at a target density of 0.40 instead of 0.55 and clocks the banks' pins 224 ps ahead of its
+       registers instead of 264 ps. In run r33 the band read 62%, 48% and 43% after the tree, with cells down to
+       30 um; placement met setup (+0.2 ps against -46.7 ps), the tree added 5,387 hold buffers against 7,841, and
+       the global route ended without overflow. The detailed route without repairs left 1,658 violations after its
+       four passes, against 8,809 on r29's placement, all but 14 in the band. Timed flat on that route, the banks'
+       registers sit 3.2 ps behind the top's on average at SS (25.7 ps ahead before). Extracted, setup still misses
+       by 250.7 ps at SS and hold by 35.5 ps at FF, the latter on a late clock leaf, so the repairs remain to be made
+       (row S17).
+     - probes on r29's tree and route, run r33
 
 Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
 Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they

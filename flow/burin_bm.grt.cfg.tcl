@@ -7,9 +7,14 @@
 # 18,264 on r29 itself; it counted 135,988 without the hold cells, and r29's route with the threshold swaps alone
 # counted what r29's did (runs r32, r33). A full global route of the repaired netlist needed 23 extra iterations
 # against 9 and detoured to -785.6 ps of setup. On r33's placement, whose top rows hold 62%, they added 4,126 cells
-# and the first router pass again counted 108,123 violations at 30% of its tiles and 152,427 at 40%, so it was stopped
-# and the top takes none of them for now (run r33).
-set grt_cell_repair 0
+# and the first router pass again counted 108,123 violations at 30% of its tiles. A full global route of that
+# repaired netlist then ended without overflow after nine extra iterations (setup -173.8 ps at SS, calibrated), and
+# the router's first pass on it counted 8,765 and 20,782 violations at 20% and 30% of its tiles, against 6,738 and
+# 15,653 for r33's route without repairs (run r33). The incremental routes are the cause: an incremental route in a
+# session that read its global route from the database starts from a grid without the other nets' usage. So the top
+# takes the repairs and then routes every net again.
+set grt_cell_repair 1
+set grt_repair_reroute 1
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5
 # Global-route parasitics are calibrated on r29's extracted route against its global route, fitted per layer over

@@ -350,3 +350,16 @@ detailed routing.
      - 135,739 at 30% of the first pass (stopped)
      -
      - ``r32-top-grt-repair.rst``
+   * - r33
+     - both
+     - top again from synthesis at placement density 0.40 with the banks clocked 40 ps later (flow of commit 619dc65)
+       through a detailed route without repairs, fill and GDS; repairs on global routes stopped in the router's
+       first pass; probes of a full global route after the repairs; the bank from a clean checkout with its sign-off
+       run
+     - +0.2 (placed), -52.5 (after the tree), -62.4 (global route), -250.7 (extracted)
+     - 0 (placed), -1,165 (after the tree), -17,186 (global route), -182,423 (extracted)
+     - -17.0 (SS), -35.5 (FF) extracted
+     - 0 (global route)
+     - 1,658 (detailed route after four passes)
+     - 82,670 um2, 61%
+     - ``r33-top-spread-spine.rst``
