@@ -311,6 +311,11 @@ The worst hold path at FF runs from ``u_bank2``'s ``link_rd0_rnext[9]`` into a s
 top's mean register arrival at FF; the bank's pin is clocked at 124.0 ps. So that miss comes from a late leaf, not
 from the banks' advance. No sign-off run has been made on this layout.
 
+Timed flat (``scripts/flat_timing.tcl`` on both levels' final netlists and SPEF), the route reads setup -250.7 ps at
+SS (TNS -197.2 ns), hold -17.0 ps at SS (TNS -0.3 ns) and -41.5 ps at FF (TNS -5.2 ns), against -249.4, -26.1 and
+-35.6 ps on r29's route (hold TNS -4.7 and -15.4 ns). The top's registers reach a mean clock arrival of 484.6 ps at
+SS, the banks' 477.4 to 500.0 ps (487.8 ps on average, 3.2 ps behind the top's; on r29's route 25.7 ps ahead).
+
 Why the repaired database routes so badly
 -----------------------------------------
 

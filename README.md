@@ -72,6 +72,7 @@ its sign-off run again. See the table and `signoff/pending`.
 | Top setup and hold after routing, through the bank's views | 0 or better | setup -356.2 ps at SS (TNS -267 ns), hold -58.0 ps at SS and -68.1 ps at FF, no ECO round (open) | r27 |
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -356.2 ps at SS, hold -68.4 ps at SS and -74.5 ps at FF, clock spread 279.3 ps at SS, every driver with a load annotated (design review S13) | r27 |
 | Flat timing, both levels, on r29's route to GDS without ECO (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -249.4 ps at SS (TNS -189.7 ns), hold -26.1 ps at SS and -35.6 ps at FF, clock spread 169.7 ps at SS, every driver with a load annotated | r30 |
+| Flat timing, both levels, on r33's route to GDS without repairs (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -250.7 ps at SS (TNS -197.2 ns), hold -17.0 ps at SS and -41.5 ps at FF (TNS -5.2 ns), the banks' registers 3.2 ps behind the top's on average at SS, every driver with a load annotated | r33 |
 | Top utilization, aspect, channels, on r29's route to GDS (`scripts/physical_targets.tcl`) | 1.6:1, channels at most 12 um, SLVT at most 25% | PASS: 60.9% of the core, aspect 1.61, channels 9.97 um, SLVT 2.2% (1.8% with four banks) | r30 |
 | Top sign-off timing checks on r29's route to GDS without ECO (`signoff run ... --only timing`) | SIGNOFF PASS | slack open: setup -249.4 ps at SS (1,884 endpoints, 133.7 ns), hold -10.9, -11.4 and -29.4 ps at SS, TT and FF, both modes; electrical open: 1,497 pins over the slew limit at SS (worst 1.456 ns, the reset stages' `scan_mode` pins); corners and parasitics pass; clocks, sdc, constrained and exceptions had not finished after 41 minutes and were stopped at the session's end (open) | r30 |
 | Top sign-off run on r29's route without ECO (`signoff run signoff/burin_bm.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 19 checks pass; macros and record failed only on their stale pending rows, since removed; open: routing (8,417 violations, 1,856 shorts), drc (14 of 17 rules in 288 windows), lvs (439 shorts), slack (setup -249.4 ps, hold -29.4 ps at FF), clocks (clock-pin slew 142.8 ps at TT; port skew 31.3 ps passes), electrical (1,497 pins over at SS), ir (2.68%), mutants, size | r31 |
