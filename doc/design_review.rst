@@ -301,7 +301,8 @@ interface* now give.
        iterations and its first pass counted 20,782 at 30%, against 15,653 without repairs. An incremental route in a
        session that read its global route from the database appears to start from a grid without the other nets'
        usage, so the incremental guides were the cause. The top now routes every net again after its repairs
-       (``grt_repair_reroute``); that flow has not been detail-routed to its end yet.
+       (``grt_repair_reroute``). The stage's own run of it read -352.7 ps of setup against the probe's -173.8 ps
+       (calibrated), with less wire on M6 and M7, for a reason not yet found, and has not been detail-routed.
      - runs r30, r32, r33
    * - S18
      - Timing on the top's global routes read far better than on its extracted route: setup -61.5 ps at SS against

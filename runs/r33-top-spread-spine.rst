@@ -246,7 +246,14 @@ date stamps of its library and structure records (126 records). The ECO logs rea
 ``signoff run signoff/bm_bank.toml -j 4`` then ran on that build from a second clean clone placed beside the
 working copy (commit 98073e3, the same bank inputs), where the command finds the lock that it compares. Run from the
 first clone's folder, its lock check found no lock and read N/A, so that attempt was stopped. The run gave SIGNOFF PASS, 28 checks, setup +17.6 ps and
-hold +4.4 ps, as r26. The top has not yet been built from a clean checkout.
+hold +4.4 ps, as r26.
+
+The second clone then built the top with ``make grt-burin_bm`` (commit 619dc65) in an empty environment. Its
+synthesized netlist, stitched, tree and global-route databases came out byte for byte as those of ``build/`` in
+this run, although the bank's placed Liberty views, which the top reads up to its placement, differ from
+``build/``'s in a few values (a clock pin's capacitance 4,320.2124 against 4,320.2095 fF, and some delays), as the
+bank's placed database differs in two cells' orientation (run r30). Its repairs, detailed route, GDS and sign-off
+runs are still to come.
 
 Detailed routes
 ---------------
@@ -339,5 +346,13 @@ counted 8,765 violations at 20% of its tiles and 20,782 at 30%, against 6,738 an
 repairs and 43,696 and 108,123 on the incremental guides. It was stopped there to keep memory for the other runs.
 With the full route, the repaired netlist therefore routes about as the unrepaired one does (a third more first-pass
 violations for 4,126 more cells and 4.7% more wire). The top now takes the repairs and a full global route after them
-(``grt_cell_repair`` 1 and ``grt_repair_reroute`` 1, committed with this record); no detailed route of that flow
-has run to its end yet.
+(``grt_cell_repair`` 1 and ``grt_repair_reroute`` 1, committed with this record).
+
+**The stage with its full route.** ``make build/burin_bm/5_grt_repair.odb`` then ran that stage at eight threads (34
+minutes). Its repairs came out as above (4,126 cells, hold +16.1 ps at SS and -15.9 ps at FF before the full route),
+and its full route ended without overflow after nine extra iterations, with 1,933,992 um of wire (the probe's:
+1,928,793 um). But it read setup -352.7 ps at SS on the calibrated estimate, against the probe's -173.8 ps, with
+hold +12.1 ps at SS and -12.1 ps at FF and 379 slew and capacitance misses. Its route put less wire on M6 and M7
+(465,616 and 266,032 against the probe's 497,731 and 292,912 of demand). The probe ran at four threads in a fresh
+session that had timed the incremental guides just before; the stage at eight, after its hold rounds. Why the two
+routes differ was not found. The database is kept in ``build/``; no detailed route has run on it.

@@ -78,8 +78,8 @@ its sign-off run again. See the table and `signoff/pending`.
 | Top sign-off run on r29's route without ECO (`signoff run signoff/burin_bm.toml --record`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 19 checks pass; macros and record failed only on their stale pending rows, since removed; open: routing (8,417 violations, 1,856 shorts), drc (14 of 17 rules in 288 windows), lvs (439 shorts), slack (setup -249.4 ps, hold -29.4 ps at FF), clocks (clock-pin slew 142.8 ps at TT; port skew 31.3 ps passes), electrical (1,497 pins over at SS), ir (2.68%), mutants, size | r31 |
 | Top repairs on global routes (`flow/grt_repair.tcl`, calibrated estimate) | a route no worse than without them | on r29's global route: setup -221.2 to -167.4 ps, hold +13.2 ps at SS and -33.2 ps at FF, 48 slew misses, 4,682 cells; the detailed route's first pass counted 135,739 violations at 30% of its tiles against 18,264 for r29 (135,988 without the hold cells), both routes stopped; a full global route of the repaired netlist needed 23 extra iterations against 9 and detoured to -785.6 ps; the top leaves the stage off (open) | r32 |
 | Top detailed route, r33 (placement density 0.40, banks clocked 40 ps later, no repairs) | no violation | 1,658 violations after four passes (1 h 49 min at eight threads), all but 14 in the spine's band under the banks; extracted by the final stage: setup -250.7 ps at SS, hold -17.0 ps at SS and -35.5 ps at FF; no sign-off run yet (open) | r33 |
-| Top repairs on global routes, then a full global route (probes on r33) | a route no worse than without them | incremental routes: the router's first pass counted 108,123 violations at 30% of its tiles (stopped); after a full global route of the repaired netlist (no overflow, nine extra iterations, setup -173.8 ps calibrated): 20,782 at 30% against 15,653 without repairs (stopped); the flow now takes the full route (open) | r33 |
-| Bank from a clean checkout (`make final-bm_bank views-bm_bank`, then `signoff run signoff/bm_bank.toml`) | the same layout, SIGNOFF PASS | final DEF, netlist, SPEF, LEF and Liberty views byte for byte those of `build/`, the GDS differing only in its date stamps; SIGNOFF PASS, 28 checks, setup +17.6 ps, hold +4.4 ps | r33 |
+| Top repairs on global routes, then a full global route (probes on r33) | a route no worse than without them | incremental routes: the router's first pass counted 108,123 violations at 30% of its tiles (stopped); after a full global route of the repaired netlist (no overflow, nine extra iterations, setup -173.8 ps calibrated): 20,782 at 30% against 15,653 without repairs (stopped); the flow now takes the full route, whose stage run read setup -352.7 ps calibrated against the probe's -173.8 ps, with 379 slew misses, for a reason not yet found (open) | r33 |
+| Bank from a clean checkout (`make final-bm_bank views-bm_bank`, then `signoff run signoff/bm_bank.toml`) | the same layout, SIGNOFF PASS | final DEF, netlist, SPEF, LEF and Liberty views byte for byte those of `build/`, the GDS differing only in its date stamps; SIGNOFF PASS, 28 checks, setup +17.6 ps, hold +4.4 ps; the top from the same checkout through its global route (`make grt-burin_bm`) byte for byte as `build/`'s, the rest still to come (open) | r33 |
 | Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF FAIL, both modes, 16 checks pass: routing (2,631 violations), drc, lvs (255 shorts), slack, clocks, electrical, macros, ir (5.24%) and record fail, size and mutants stay open; structure, crossings and gatesim failed and are mended since (open) | r27 |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs).
