@@ -41,8 +41,8 @@ interface* now give.
      - The stage table put the macro's address sample and data capture in one stage, which hid a cycle and left no
        room for spine stages.
      - medium
-     - The table gives register edges. A read is at its port 7 cycles after issue, and up to two spine stages may be
-       added within the 9 allowed.
+     - The table gives register edges. A read is at its port 8 cycles after issue, and one spine stage may be added
+       within the 9 allowed.
      - RTL assertion (read latency at most 9 cycles)
    * - R5
      - A forwarded read returns, its buffer is freed and handed to the other writer, and the new write is granted

@@ -39,7 +39,7 @@ Clocks and ports
      - in
      - 1
      -
-     - AHB clock, 1876 ps, asynchronous to ``clk``
+     - AHB clock, 1876 ps, asynchronous to ``clk``. hclk may stop between AHB transfers; the core does not need it.
    * - ``hresetn``
      - in
      - 1
@@ -131,7 +131,8 @@ Each input stream has a write engine behind it. The engine is either between pac
 Admission is decided on the first beat. A packet is admitted when its ring's quota is 1024 or more, or when the ring's
 buffers in use are below its quota. An admitted packet is stored whole, even when it takes the ring past its quota.
 A packet that is not admitted is taken from the port and discarded, and the ring's dropped count is incremented.
-Every beat of it is accepted at the normal rate.
+Once the drop is decided, its beats are taken at the normal rate. Before that they need free buffers like an admitted
+packet's, so while the engine has none they wait.
 
 An admitted packet of ``n`` beats takes ``ceil(n / 2)`` buffers. They are counted in the ring's buffers in use from
 the cycle in which each buffer's first beat passes the admission stage, so the count seen by a packet's admission
@@ -139,9 +140,8 @@ includes every buffer of every earlier packet of its ring. The admitted count an
 incremented for each admitted packet.
 
 ``ready`` is low while the core is in reset or initializing. In normal operation it falls when the engine has no
-free buffer or no room in the bank queues, and when the descriptor queue of the direction is full. Two writers that
-need the last free buffer are served in an order that is not specified. One of them gets it and the other waits, and
-no buffer is ever given to both.
+free buffer or no room in the bank queues, and when the descriptor queue of the direction is full. A writer waits
+only while no free buffer is left for it, and writers that wait are served in turn. No buffer is ever given to both.
 
 Output streams
 ~~~~~~~~~~~~~~
@@ -152,10 +152,11 @@ packet's ring on every beat, ``sop`` on the first beat, ``eop`` on the last and 
 received (0 on the other beats). A packet ended at 128 beats leaves with ``eop`` on beat 128 and ``bytes`` of 0.
 
 ``valid`` may fall between beats of a packet. A beat is held until it is taken. The ring's buffers in use are
-decremented two cycles after the last beat of each buffer is sent. The buffer itself returns to its bank's free list when that
+decremented two cycles after the last beat of each buffer is transferred at the port. The buffer itself returns to its bank's free list when that
 beat leaves the bank's return FIFO for the output stage, so while an output is stalled ``FREE_COUNT`` can run up to
 four beats ahead of the port. The ring's packets queued count is decremented
-two cycles after the read engine takes the packet from the descriptor queue, before its first beat is sent.
+two cycles after the read engine takes the packet from the descriptor queue, before its first beat is sent. How many
+packets a read engine takes ahead of a stalled output is not specified.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -168,8 +169,8 @@ is the ``sop`` of a new packet.
 Rates and latency
 ~~~~~~~~~~~~~~~~~
 
-Each stream moves one beat per cycle. With every input valid and every output ready held high, and any packet
-lengths, every port moves at least 0.9 beats per cycle over the sustained workload. Read data reaches its output port
+Each stream moves one beat per cycle. With every input valid and every output ready held high, every port moves at
+least 0.9 beats per cycle, averaged over 20,000 cycles, for any packet lengths, fixed or mixed. Read data reaches its output port
 at most 9 cycles after the read engine issues the read, when no other request contends for the bank. The latency
 from the first beat of a packet at an idle input to its first beat at the output is reported by the testbench as the
 figure ``idle_latency_cycles``.
@@ -180,7 +181,9 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``. Every access acts on the whole 32-bit word, and ``ahb_hsize`` and
 ``ahb_haddr[1:0]`` are not looked at. A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high (``NONSEQ`` or ``SEQ``), and ``BUSY`` is treated as ``IDLE``. Every transfer reaches the
-core through a handshake, so it takes wait states. Bits not listed read as zero. Writes to read-only registers and
+core through a handshake, so it takes wait states. An access never waits for traffic: one through a write engine
+takes that engine's next cycle, ahead of any beat. The number of wait states is not otherwise specified. Bits not
+listed read as zero. Writes to read-only registers and
 accesses to addresses that are not listed are ignored and complete with an OKAY response, reading zero.
 
 ``r`` is a ring number (0 to 31) and ``b`` a bank number (0 to 3).
@@ -247,7 +250,7 @@ accesses to addresses that are not listed are ignored and complete with an OKAY 
      - RO
      - 8:0
      - 256
-     - free buffers of bank ``b``
+     - free buffers of bank ``b``, where indices that the top holds for a writer count as free
    * - ``0x410``
      - ``QUEUE_LEVEL``
      - RO
@@ -264,8 +267,8 @@ Quota writes and reads against traffic
 The ring-state tables are read and written by the write engines, and register accesses go through the engine of
 their direction, so no update is lost:
 
-* A quota write applies to every packet whose first beat reaches the admission stage after the write's OKAY
-  response. For a packet being admitted while the write is served, either value may be used.
+* A quota write applies to every packet whose first beat is taken at the port after the write's OKAY response. For
+  a packet taken while the write is served, either value may be used.
 * Admitted and dropped counts read by software are a snapshot taken during the access. A packet admitted during the
   access may or may not be in it.
 * Back-to-back packets of one ring, and a quota write followed at once by packets of that ring, count every packet and
@@ -282,9 +285,9 @@ AHB responses and resets
    * - core running and initialized
      - wait states, then OKAY with the read data
    * - access taken while ``rst_n`` is low, as seen through the AHB side's synchronizer
-     - ERROR
+     - ERROR after one wait state, and a write has no effect
    * - access in flight when ``rst_n`` falls
-     - ERROR, and a write may or may not have taken effect
+     - ERROR, or OKAY if the core's answer reached the AHB side first; a write may or may not have taken effect
    * - access taken while the core initializes after ``rst_n`` rises
      - wait states until both ring-state tables and all banks are initialized, then served
    * - access taken in the first cycle after ``hresetn`` rises

@@ -198,12 +198,14 @@ clock edge at which each step of a read is held in a register, counting the issu
    * - 6
      - bank return register
    * - 7
-     - return FIFO, bypassed when it is empty and the beat is next in order
+     - return FIFO entry, and the drain decision for a beat that is next in order
    * - 8
+     - output stage buffer
+   * - 9
      - port output register
 
-A read is at its port 7 cycles after issue. The limit is 9, so at most two spine stages may be added for distance,
-and then equally for every bank.
+A read is at its port 8 cycles after issue. The limit is 9, so one spine stage may be added for distance, in one
+direction and equally for every bank.
 
 The write engine works in this order:
 
@@ -340,8 +342,8 @@ The four data macros (16.72 by 84 um each) stand in two stacks of two, half 0 at
 stack is mirrored so that its pins face east, and the east stack faces west. Between them runs a central column that
 holds each half's write-queue data and macro drive at the height of that half. A band along the south edge holds the
 bank's input and return registers, the read queues, the arbiter and the read-after-write check, with the link RAM at
-its west end and the free FIFO at its east end, under the stacks and with their pins facing the middle. Spare cells for
-the ECO sit beside the arbiter.
+its west end and the free FIFO at its east end, under the stacks and with their pins facing the middle. Each write
+queue's occupancy is kept in registers beside the arbiter for the ECO.
 
 * Two stacks of 16.72 um and a 46 um column give a width of about 80 um.
 * Two macros of 84 um and a band of about 37 um, which is the link RAM's 33.6 um height plus its halo, give a height
@@ -473,7 +475,7 @@ Budgets
    * - AHB inputs and outputs
      - 1876 less 840 less 28, 1008 ps
    * - Read latency
-     - at most 9 cycles from issue to the port without contention, 7 as planned
+     - at most 9 cycles from issue to the port without contention, 8 in the RTL
    * - Throughput
      - 0.9 beats per cycle on every port in the sustained workload, short packets included
    * - Cells
@@ -499,7 +501,7 @@ read that matches a queued write is still forwarded.
 
 * ``b0`` is a script on the ``a0`` routed database. Macro placement, partition pins and the clock tree are frozen.
 * At most 300 cells per partition are added or moved. New flops join existing clock leaves and scan chains.
-* To make room, the ``a0`` bank keeps each write queue's occupancy in registers beside the arbiter and leaves spare
-  flops on the arbiter's clock leaf and scan chain, with spare gates beside it.
+* The ``a0`` bank keeps each write queue's occupancy in registers beside the arbiter, which the write priority reads.
+  It has no spare cells.
 * The RTL change is a patch applied to a copy of the ``a0`` RTL, so the ``a0`` sources still rebuild their database.
   ``b0`` has its own sign-off configuration with the same limits.

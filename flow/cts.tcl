@@ -422,8 +422,8 @@ if {$problems} {
     error "check_setup found unconstrained or unclocked timing"
 }
 
-# Hold is repaired with scan enable free, so that the shift paths into SI get their hold buffers too. Scan enable
-# itself is timed for setup in the shift mode only, at 10 ns.
+# Hold is repaired with scan enable free, so that the shift paths into SI and scan enable itself get their hold
+# buffers. Its setup is judged in the shift mode, at 10 ns, by sign-off.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ if {$::env(VIEW_SOURCE) eq "routed"} {
     source $platform/setRC.tcl
     set ::clock_tree_built 1
     read_sdc constraints/$design.func.sdc
+    unset_case_analysis [get_ports scan_en]  ;# its arcs time it into the bank in the top's shift mode
     set_propagated_clock [all_clocks]
     read_spef $out_dir/final_$corner.spef
     set view_dir $out_dir/views
@@ -18,6 +19,7 @@ if {$::env(VIEW_SOURCE) eq "routed"} {
     read_db $out_dir/3_place.odb
     source $platform/setRC.tcl
     read_sdc constraints/$design.func.sdc
+    unset_case_analysis [get_ports scan_en]  ;# its arcs time it into the bank in the top's shift mode
     estimate_parasitics -placement
     set view_dir $out_dir
     set name ${design}_$corner

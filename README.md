@@ -40,6 +40,7 @@ its sign-off run again. See the table and `signoff/pending`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
+| Revision b0 (write-priority ECO on the a0 database) | SIGNOFF PASS at every level, as a0 | not built yet | none |
 | Sustained rate, every port | at least 0.9 beats per cycle | 0.998 (bench run workload, commit ef436f1) | r23 |
 | Read latency, issue to port | at most 9 cycles | 8 cycles (RTL assertion, no contention) | r03 |
 | Bench, all runs on the RTL | pass | 12 of 12 pass, about 6 s (commit ef436f1) | r23 |
