@@ -24,6 +24,7 @@
     "rtl/bm_regfile_128x64.sv",
     "rtl/bm_regfile_32x46.sv",
     "rtl/bm_regfile_64x64.sv",
+    "rtl/bm_reset_crossing.sv",
     "rtl/bm_reset_stage.sv",
     "rtl/bm_reset_sync.sv",
     "rtl/bm_return_fifo.sv",

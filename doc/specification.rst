@@ -263,11 +263,18 @@ The two clocks are asynchronous. The only crossings are these:
 * the AHB request and acknowledge toggles, each through a two-flop synchronizer (``bm_sync``), with the request fields
   and the read data held steady under them,
 * the two resets, each asserted asynchronously and released through a reset synchronizer (``bm_reset_sync``) in its
-  own domain, and also synchronized the same way into the other domain.
+  own domain, and brought into the other domain through a reset crossing (``bm_reset_crossing``).
 
-ASAP7's scan flops have no reset pin. The reset synchronizers are the only flops with an asynchronous reset, apart
-from the core reset's distribution registers below. Every other control register uses a synchronous reset from its
-domain's synchronizer, and wide data registers have none. The bank gets the top's synchronized core reset through a
+A reset crossing is a reset synchronizer followed by two plain flops. The reset synchronizer keeps a reset that came
+while the clock was stopped until the clock runs again, and the plain flops, which have no asynchronous clear, stop
+its output from reaching running logic at any moment. The AHB slave takes ``rst_n`` through one in ``hclk``. The
+core side of the handshake takes ``rst_n`` and ``hresetn`` together through one in ``clk``, so that its acknowledge
+toggle, which either reset clears, changes at least one ``clk`` cycle after ``rst_n`` has reached the slave's
+crossing. The slave therefore never sees that change before the reset itself.
+
+ASAP7's scan flops have no reset pin. The flops with an asynchronous reset are those of the reset synchronizers, the
+core reset's distribution registers below and the AHB slave's ``taken`` register. Every other control register uses a
+synchronous reset from its domain's synchronizer, and wide data registers have none. The bank gets the top's synchronized core reset through a
 spine register as an ordinary input.
 
 The core reset's synchronizer sits in the middle of the spine, and its units lie across the whole die, up to the
@@ -283,9 +290,10 @@ Reset rules:
 
 * Every stream ``ready`` and ``valid`` output is forced low as soon as ``rst_n`` is asserted, not when the
   synchronized reset arrives, so no port completes a transfer while the logic behind it is in reset.
-* ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``hresetn`` is low, as AHB-Lite requires. The address-phase
-  capture registers are outside the synchronized reset, so an access in the first cycle after ``hresetn`` rises is
-  taken and then served with wait states.
+* ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``hresetn`` is low, as AHB-Lite requires. The register that
+  marks a transfer as taken is cleared by ``hresetn`` itself, so nothing is taken in reset, and it loads again from
+  the first edge after ``hresetn`` rises, so an access in that first cycle is taken and then served with wait states.
+  It is off the scan chains, like the synchronizers.
 * Each reset clears its side of the handshake in the other domain too. An access in flight when the core enters reset
   ends with ERROR, and an access while the core is in reset gets ERROR at once.
 * After a core reset the banks refill their free FIFOs and the top writes both ring-state tables (quota 1024, counts
@@ -299,28 +307,35 @@ Reset rules:
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The synchronizers of the handshake have no reset. A toggle still inside one when a reset ends would look like a new
-request or acknowledge to the side that has just been cleared, so every toggle in flight must have arrived while both
-sides are still held. The worst case is a request sent on the last ``hclk`` edge before the reset.
+The synchronizers of the handshake have no reset. A toggle still inside one when a side leaves its reset would look
+like a new request or acknowledge to that side, so each toggle must have settled before the side that reads it leaves
+reset. A reset crossing acts on the second or third edge after its reset falls, and on the fourth or fifth after it
+rises.
 
-* The request crosses the two ``clk`` flops and is registered by the core side within 3 ``clk`` cycles, one of them
-  for the unknown phase.
-* The core side may answer on the next edge, 1 ``clk`` cycle.
-* The acknowledge crosses the two ``hclk`` flops in 2 ``hclk`` cycles.
+* ``hresetn`` alone. The core side's reset acts within 4 ``clk`` cycles of ``hresetn`` falling. The core side may
+  answer a request until then and holds its acknowledge toggle at zero afterwards. The acknowledge crosses the two
+  ``hclk`` flops within 3 ``hclk`` cycles, and the slave reads it no earlier than 2 ``hclk`` cycles after ``hresetn``
+  rises, when the first access after the reset waits. This needs 4 ``clk`` cycles and 1 ``hclk`` cycle. The slave's
+  request toggle is cleared within 2 ``hclk`` cycles, far sooner than the core side reads it again.
+* ``rst_n`` alone. The slave may take an access until the reset acts on its side, within 3 ``hclk`` cycles, and then
+  withdraws the request toggle. The withdrawal crosses the two ``clk`` flops within 3 ``clk`` cycles, and the core
+  side reads the toggle again no earlier than 3 ``clk`` cycles after ``rst_n`` rises. This needs 3 ``hclk`` cycles.
+  The acknowledge toggle is cleared within 4 ``clk`` cycles and has settled long before the slave leaves its own view
+  of the reset, at least 3 ``hclk`` cycles after ``rst_n`` rises.
 
-This round trip is 4 ``clk`` plus 2 ``hclk`` cycles, 7,524 ps at the nominal periods. The sum of two times is never
-more than twice the larger, so it is covered by the larger of 8 ``clk`` cycles (7,544 ps) and 4 ``hclk`` cycles
-(7,504 ps) for any ratio of the two clocks. Each reset must therefore be held low for at least 8 ``clk`` and 4 ``hclk``
-cycles, whichever is longer. The same length gives the core's reset its two edges to reach the bank's registers
-through the spine register.
+At the nominal periods the larger need is 4 ``clk`` and 1 ``hclk`` cycles, 5,648 ps. It is at most 8 ``clk`` cycles
+when ``hclk`` is at most 4 ``clk`` cycles, and less than 2 ``hclk`` cycles otherwise, so the larger of 8 ``clk``
+cycles (7,544 ps) and 4 ``hclk`` cycles (7,504 ps) covers both needs for any ratio of the two clocks. Each reset must
+therefore be held low for at least 8 ``clk`` and 4 ``hclk`` cycles, whichever is longer. The same length gives the
+core's reset its two edges to reach the bank's registers through the spine register.
 
 Scan and clock gating
 ---------------------
 
 Scan is full scan. Each bank has four chains on ``clk``, and the top has five, four on ``clk`` and one on ``hclk``,
 21 in all. No chain crosses a clock domain or ends on a synchronizer's first stage, because that stage can capture a
-metastable value in functional use. ``scan_mode`` holds both reset synchronizers released so that capture is not
-disturbed by the resets. The chain order at the pins is in *Burin-BM interface*, Section Scan.
+metastable value in functional use. ``scan_mode`` holds every reset synchronizer and reset crossing released so that
+capture is not disturbed by the resets. The chain order at the pins is in *Burin-BM interface*, Section Scan.
 
 Clock gates are the kit's ICG cells behind the ``bm_clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 Enables of wide registers become clock gates in synthesis, and because a synchronous reset changes a register, its

@@ -1,8 +1,9 @@
 // AHB-Lite slave, hclk side: address and data phases and the request toggle toward the core.
 module bm_ahb_slave (
   input  logic        hclk,
-  input  logic        reset_n,         // AHB reset, synchronized
-  input  logic        core_reset_n,    // core reset, synchronized into hclk
+  input  logic        hresetn,
+  input  logic        rst_n,           // core reset, from the clk domain
+  input  logic        scan_mode,
 
   // AHB-LITE
   input  logic        ahb_hsel,
@@ -32,12 +33,30 @@ module bm_ahb_slave (
   } state_t;
 
   state_t     state;
+  logic       reset_n;         // hresetn, synchronized
+  logic       core_reset_n;    // rst_n, synchronized into hclk
   logic       taken;
   logic [9:0] address;
   logic       write;
   logic       accept;
   logic       hresp;
   logic       acknowledge_sync;
+
+  // RESETS
+  bm_reset_sync u_reset_sync (
+    .clk        (hclk),
+    .reset_n_in (hresetn),
+    .scan_mode  (scan_mode),
+    .reset_n_out(reset_n)
+  );
+
+  // The core reset steers the state machine, so it enters only through a synchronizer without asynchronous clear.
+  bm_reset_crossing u_core_reset_sync (
+    .clk        (hclk),
+    .reset_n_in (rst_n),
+    .scan_mode  (scan_mode),
+    .reset_n_out(core_reset_n)
+  );
 
   bm_sync u_acknowledge_sync (
     .clk     (hclk),
@@ -52,10 +71,17 @@ module bm_ahb_slave (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ADDRESS PHASE
-  // These registers have no reset, so a transfer in the first cycle after hresetn rises is taken
-  // while the synchronized reset is still low.
+  // taken is cleared by hresetn itself rather than by the synchronized reset, so that nothing is taken in reset and
+  // a transfer in the first cycle after hresetn rises still is. The master drives IDLE in reset, so D is low when
+  // the clear is released.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      taken <= 1'b0;
+    else
+      taken <= ahb_hsel & ahb_hready & ahb_htrans[1];
+  end
+
   always_ff @(posedge hclk) begin
-    taken <= ahb_hsel & ahb_hready & ahb_htrans[1];
     if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
       address <= ahb_haddr[11:2];
       write <= ahb_hwrite;
@@ -64,7 +90,7 @@ module bm_ahb_slave (
 
   // DATA PHASE
   // A taken transfer is accepted even in the two cycles in which the synchronized reset is still
-  // low after hresetn rises. A master holds IDLE while hresetn is low, so nothing is taken then.
+  // low after hresetn rises.
   assign accept = (state == IDLE) & taken;
 
   always_ff @(posedge hclk) begin

@@ -89,9 +89,7 @@ module burin_bm
   logic                   core_reset_sync_n;   // rst_n in clk, at the synchronizer
   logic [UNIT_RESETS-1:0] unit_reset_n;
   logic core_reset_n;        // rst_n in clk, for the logic in the middle of the spine
-  logic ahb_reset_n;         // hresetn in hclk
-  logic core_reset_n_hclk;   // rst_n in hclk
-  logic ahb_reset_n_clk;     // hresetn in clk
+  logic ahb_core_reset_n;    // rst_n and hresetn in clk, for the core side of the AHB handshake
 
   bm_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -114,25 +112,14 @@ module burin_bm
 
   assign core_reset_n = unit_reset_n[RESET_CENTRAL];
 
-  bm_reset_sync u_ahb_reset_sync (
-    .clk        (hclk),
-    .reset_n_in (hresetn),
-    .scan_mode  (scan_mode),
-    .reset_n_out(ahb_reset_n)
-  );
-
-  bm_reset_sync u_core_reset_hclk_sync (
-    .clk        (hclk),
-    .reset_n_in (rst_n),
-    .scan_mode  (scan_mode),
-    .reset_n_out(core_reset_n_hclk)
-  );
-
-  bm_reset_sync u_ahb_reset_clk_sync (
+  // The AHB slave brings both resets into hclk itself. The core side of the handshake takes them through a reset
+  // crossing in clk, so that its acknowledge toggle, which a core reset clears, changes at least a clk cycle after
+  // rst_n has reached the slave's own crossing. The slave then never sees that change before the reset itself.
+  bm_reset_crossing u_ahb_core_reset_sync (
     .clk        (clk),
-    .reset_n_in (hresetn),
+    .reset_n_in (rst_n & hresetn),
     .scan_mode  (scan_mode),
-    .reset_n_out(ahb_reset_n_clk)
+    .reset_n_out(ahb_core_reset_n)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -1042,8 +1029,9 @@ module burin_bm
 
   bm_ahb_slave u_ahb_slave (
     .hclk              (hclk),
-    .reset_n           (ahb_reset_n),
-    .core_reset_n      (core_reset_n_hclk),
+    .hresetn           (hresetn),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -1068,7 +1056,7 @@ module burin_bm
 
   bm_ahb_core u_ahb_core (
     .clk               (clk),
-    .reset_n           (core_reset_n & ahb_reset_n_clk),
+    .reset_n           (ahb_core_reset_n),
     .core_ready        (core_ready),
     .request_toggle    (request_toggle),
     .request_address   (request_address),

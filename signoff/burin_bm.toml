@@ -93,9 +93,9 @@ reason = "read data is held in a core register from before the acknowledge toggl
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously and released through the core reset synchronizers in both domains and the distribution registers, which load the synchronizer's output"
+reason = "asserted asynchronously and released through the core reset synchronizer and the distribution registers in clk, which load the synchronizer's output; the AHB slave in hclk and the core side of the handshake read it only through a reset crossing, a reset synchronizer followed by two plain flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-reason = "asserted asynchronously and released through the AHB reset synchronizers in both domains"
+reason = "asserted asynchronously and released through the AHB reset synchronizer in hclk; the core side of the handshake in clk reads it only through a reset crossing, a reset synchronizer followed by two plain flops; it also clears the AHB slave's taken register directly, which loads only bus inputs of hclk and is released while the master drives IDLE"
