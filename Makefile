@@ -4,7 +4,7 @@ THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all rtl xcheck xcheck-negative model estimate bench synth floorplan place views ci ci-function ci-early ci-flow signoff own-checks own-checks-negative clean
+.PHONY: all rtl xcheck xcheck-negative ahb-reset-race ahb-reset-race-negative model estimate bench synth floorplan place views ci ci-function ci-early ci-flow signoff own-checks own-checks-negative clean
 .DELETE_ON_ERROR:
 
 all: bench place
@@ -33,6 +33,40 @@ xcheck-negative:
 	vvp -n $(XCHECK_DIR)/bad/sim | tee $(XCHECK_DIR)/bad/run.log
 	@grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
 
+# AHB SLAVE RESETS AT GATE LEVEL
+# The slave and the reset crossing in front of the core side, synthesized with the flow's state machine recoding, with
+# flops that resolve a late data change at random. rst_n falls at many offsets from an hclk edge while a read waits,
+# and hresetn falls with a transfer in its address phase and at power-up.
+RACE_DIR := build/ahb_reset_race
+RACE_RTL := bm_ahb_slave.sv bm_reset_crossing.sv bm_reset_sync.sv bm_sync.sv
+RACE_TB := tb/ahb_slave_gate_cells.v tb/ahb_slave_gate_tb.sv
+
+# $(call ahb_reset_race,OUT,RTL_DIR)
+define ahb_reset_race
+	@rm -rf $(1) && mkdir -p $(1)
+	env OUT_DIR=$(1) RTL_FILES="$(addprefix $(2)/,$(RACE_RTL))" $(YOSYS) -q -c tb/ahb_slave_netlist.tcl > $(1)/yosys.log 2>&1 \
+		|| (tail -20 $(1)/yosys.log; exit 1)
+	grep -q "mapping auto encoding to .one-hot. for this FSM" $(1)/bm_ahb_slave.synth.log
+	iverilog -g2012 -o $(1)/sim $(RACE_TB) $(1)/bm_ahb_slave.v $(1)/bm_reset_crossing.v 2> $(1)/build.log \
+		|| (cat $(1)/build.log; exit 1)
+	timeout 300 vvp -n $(1)/sim +seed=1 > $(1)/run.log 2>&1; grep "^AHB RESET RACE" $(1)/run.log || tail -5 $(1)/run.log
+endef
+
+ahb-reset-race:
+	$(call ahb_reset_race,$(RACE_DIR),rtl)
+	@grep -q "^AHB RESET RACE PASS" $(RACE_DIR)/run.log
+
+# Each case puts back one cause in a copy, and the check must fail for that cause.
+ahb-reset-race-negative:
+	@rm -rf $(RACE_DIR)/core_reset && mkdir -p $(RACE_DIR)/core_reset && cp -r rtl $(RACE_DIR)/core_reset/
+	cd $(RACE_DIR)/core_reset && patch -s -p1 < $(CURDIR)/tests/cases/ahb_slave_core_reset_as_data.patch
+	$(call ahb_reset_race,$(RACE_DIR)/core_reset/out,$(RACE_DIR)/core_reset/rtl)
+	grep -E -q "^AHB RESET RACE FAIL: (hreadyout stuck low|OKAY with data|ERROR response)" $(RACE_DIR)/core_reset/out/run.log
+	@rm -rf $(RACE_DIR)/taken && mkdir -p $(RACE_DIR)/taken && cp -r rtl $(RACE_DIR)/taken/
+	cd $(RACE_DIR)/taken && patch -s -p1 < $(CURDIR)/tests/cases/ahb_slave_taken_in_reset.patch
+	$(call ahb_reset_race,$(RACE_DIR)/taken/out,$(RACE_DIR)/taken/rtl)
+	grep -q "^AHB RESET RACE FAIL: hreadyout 0 hresp 0 at edge" $(RACE_DIR)/taken/out/run.log
+
 include model/murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk
@@ -43,7 +77,7 @@ floorplan: floorplan-bm_bank floorplan-burin_bm
 place: place-bm_bank place-burin_bm
 
 # CONTINUOUS INTEGRATION
-ci: ci-function xcheck xcheck-negative ci-flow ci-early
+ci: ci-function xcheck xcheck-negative ahb-reset-race ahb-reset-race-negative ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -54,9 +54,11 @@ interface* now give.
      - After ``hresetn`` alone the core side saw a request toggle and repeated the last access. After ``rst_n`` alone
        an access in flight ended OKAY without being done.
      - high
-     - Each reset is also synchronized into the other domain and clears that side of the handshake. An access in
-       flight when the core enters reset ends with ERROR. The minimum reset length covers a handshake round trip.
-     - bench runs reset_ahb, reset_min and reset_core, in place of the handshake model that the review asked for
+     - Each reset is also brought into the other domain, through a reset synchronizer and two plain flops, and clears
+       that side of the handshake. An access in flight when the core enters reset ends with ERROR. The minimum reset
+       length covers the toggles in flight.
+     - bench runs reset_ahb, reset_min and reset_core, in place of the handshake model that the review asked for;
+       ``make ahb-reset-race`` (gate level, metastable flops, ``rst_n`` at 121 offsets from an ``hclk`` edge)
    * - R7
      - The ring-state tables were never reset. At power-up the quota check read X, and after a core reset in
        mid-traffic the old counts stayed.
@@ -121,9 +123,9 @@ interface* now give.
      - An AHB access in the first cycle after ``hresetn`` rises was lost but answered OKAY. Forcing every ready low in
        reset broke the AHB-Lite rule that HREADYOUT is high in reset.
      - high
-     - ``ahb_hreadyout`` is high while ``hresetn`` is low. The address-phase capture registers are outside the
-       synchronized reset, and the access is served with wait states.
-     - bench run reset_ahb
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low. The register that marks a transfer as taken is cleared by
+       ``hresetn`` itself rather than by the synchronized reset, and the access is served with wait states.
+     - bench run reset_ahb; ``make ahb-reset-race`` (power-up, and ``hresetn`` during an address phase)
    * - S5
      - After a core reset in mid-packet, the tail of the packet could be stored as a whole packet.
      - high

@@ -142,6 +142,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the final databases, and each on its planted bad input |
 | `make xcheck` | the four-state reset check in Icarus; `make xcheck-negative` shows it failing on a copy with one reset removed |
+| `make ahb-reset-race` | the AHB slave at gate level with metastable flops, against core resets at many offsets from an `hclk` edge and AHB resets in an address phase and at power-up; `make ahb-reset-race-negative` shows it failing on copies that put back each cause |
 
 `build/` may be a link to a folder elsewhere. Every flow stage keeps a hash of its inputs and runs again only when
 their contents change. The flow's tools run at eight threads whatever `THREADS` says, because placement and routing
