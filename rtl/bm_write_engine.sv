@@ -44,6 +44,8 @@ module bm_write_engine
   input  logic [3:0][9:0]  candidate_id,
   output logic             candidate_consume,
   output logic             candidate_rotate,
+  output logic [1:0]       candidate_reserved,
+  output logic             candidate_demand,
 
   // CREDITS
   input  logic [3:0]   write_credit_return,
@@ -157,6 +159,10 @@ module bm_write_engine
 
   assign next_bank = candidate_bank[pending];
   assign reserve_bank = buffer_start ? next_bank : current_bank;
+
+  // The allocator may pass the entries beyond these to the other writer.
+  assign candidate_reserved = pending;
+  assign candidate_demand = head_valid & reserving & buffer_start & !(starting && (descriptor_credit == 8'd0));
 
   always_comb begin
     resources_ready = credit[reserve_bank] != '0;

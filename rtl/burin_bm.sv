@@ -178,6 +178,8 @@ module burin_bm
   logic [1:0][3:0][9:0]   candidate_id;
   logic [1:0]             candidate_consume;
   logic [1:0]             candidate_rotate;
+  logic [1:0][1:0]        candidate_reserved;
+  logic [1:0]             candidate_demand;
   logic [3:0]             alloc_taken;
   logic [3:0][3:0]        held_count;
 
@@ -370,6 +372,8 @@ module burin_bm
     .candidate_id          (candidate_id[0]),
     .candidate_consume     (candidate_consume[0]),
     .candidate_rotate      (candidate_rotate[0]),
+    .candidate_reserved    (candidate_reserved[0]),
+    .candidate_demand      (candidate_demand[0]),
     .write_credit_return   (write_credit_return[0]),
     .descriptor_slot_return(queue_read[0]),
     .descriptor_valid      (descriptor_write[0]),
@@ -418,6 +422,8 @@ module burin_bm
     .candidate_id          (candidate_id[1]),
     .candidate_consume     (candidate_consume[1]),
     .candidate_rotate      (candidate_rotate[1]),
+    .candidate_reserved    (candidate_reserved[1]),
+    .candidate_demand      (candidate_demand[1]),
     .write_credit_return   (write_credit_return[1]),
     .descriptor_slot_return(queue_read[1]),
     .descriptor_valid      (descriptor_write[1]),
@@ -511,6 +517,8 @@ module burin_bm
     .candidate_id     (candidate_id),
     .candidate_consume(candidate_consume),
     .candidate_rotate (candidate_rotate),
+    .candidate_reserved(candidate_reserved),
+    .candidate_demand (candidate_demand),
     .held_count       (held_count)
   );
 
