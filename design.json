@@ -72,15 +72,15 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=quota +seed=3",
-      "+test=raw +seed=4",
-      "+test=short +seed=5",
+      "+test=raw,short +seed=4",
       "+test=reset_core +seed=6",
       "+test=reset_ahb +seed=7",
       "+test=reset_min +seed=8",
       "+test=ahb +seed=9",
       "+test=freehold +seed=10",
       "+test=exhaust +seed=11",
-      "+test=models +seed=12"
+      "+test=models +seed=12",
+      "+test=ahb_in_reset,starve,rx_share,half_rate,one_beat +seed=13 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,9 +4,10 @@ BENCH_TB := tb/burin_bm_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/burin_bm_tb
 BENCH_PERIOD := +period_ns=0.943
 
-# Runs as test:seed, one a plusargs entry of the design description.
-BENCH_RUNS := workload:1 stalls:2 quota:3 raw:4 short:5 reset_core:6 reset_ahb:7 reset_min:8 ahb:9 freehold:10 exhaust:11 \
-  models:12
+# Runs as test:seed or test:seed:plusarg, one a plusargs entry of the design description, which allows twelve. A test
+# field may list several tests separated by commas.
+BENCH_RUNS := workload:1 stalls:2 quota:3 raw,short:4 reset_core:6 reset_ahb:7 reset_min:8 ahb:9 freehold:10 exhaust:11 \
+  models:12 ahb_in_reset,starve,rx_share,half_rate,one_beat:13:verilator+rand+reset+1
 
 .PHONY: bench bench-build estimate
 
@@ -22,9 +23,10 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB)
 bench: $(BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/$$test.log; \
+	  test=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; extra=$${rest#$$seed}; extra=$${extra#:}; \
+	  log=$(BENCH_DIR)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_BIN) +test=$$test +seed=$$seed $(BENCH_PERIOD) > $$log 2>&1; \
+	  timeout 120 $(BENCH_BIN) +test=$$test +seed=$$seed $${extra:++$$extra} $(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ',' | sed 's/,$$//'); \

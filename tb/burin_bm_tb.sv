@@ -4,12 +4,14 @@ module burin_bm_tb;
 
   // RUN OPTIONS
   string  test_name = "workload";
+  string  current_test = "";
   int     seed = 1;
   real    clk_period = 0.943;
   real    hclk_period = 1.876;
   int     error_limit = 1;
   int     error_count = 0;
   longint watchdog_cycles = 200000;
+  longint test_start_cycle = 0;
 
   // REGISTER MAP
   localparam logic [11:0] QUOTA_BASE = 12'h000;
@@ -57,9 +59,9 @@ module burin_bm_tb;
   logic hresetn = 1'b1;
   bit   core_checks_on = 1'b0;
   bit   ahb_checks_on = 1'b0;
-  int   hreset_low_edges = 0;
   longint core_reset_rise_cycle = 0;
   longint hreset_rise_edge = 0;
+  int     hreset_edges = 0;  // hclk edges since hresetn fell
 
   // STREAM SIGNALS
   // Index 0 is the TX direction (dmaw_ in, lntx_ out) and 1 the RX direction (lnrx_ in, dmar_ out).
@@ -156,7 +158,7 @@ module burin_bm_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
       $finish;
     end
@@ -301,16 +303,18 @@ module burin_bm_tb;
   endfunction
 
   // SINKS
-  // Ready modes: 0 stalled, 1 always ready, 2 random with ready_percent.
+  // Ready modes: 0 stalled, 1 always ready, 2 random with ready_percent, 3 one cycle in ready_period.
   int sink_mode [2] = '{1, 1};
   int ready_percent [2] = '{100, 100};
+  int ready_period = 1;
 
   always @(posedge clk) begin
     for (int q = 0; q < directions; q++) begin
       case (sink_mode[q])
         0: out_ready[q] <= 1'b0;
         1: out_ready[q] <= 1'b1;
-        default: out_ready[q] <= ($urandom_range(99) < ready_percent[q]);
+        2: out_ready[q] <= ($urandom_range(99) < ready_percent[q]);
+        default: out_ready[q] <= (cycle % ready_period == 0);
       endcase
     end
   end
@@ -574,6 +578,7 @@ module burin_bm_tb;
   bit          ahb_error_first = 1'b0;
   int          ahb_waits = 0;
   bit          ahb_hold = 1'b0;  // keeps queued accesses back
+  bit          ahb_manual = 1'b0;  // the test drives the bus itself
   logic [255:0] core_reset_history = '0;  // bit i: rst_n low at the AHB edge i edges ago
   int          ahb_okay_count = 0;
   int          ahb_error_count = 0;
@@ -632,9 +637,10 @@ module burin_bm_tb;
       hcycle++;
       core_reset_history = {core_reset_history[254:0], ~rst_n};
       if (!hresetn) begin
-        if (ahb_checks_on && hreset_low_edges >= 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-          fail("ahb_hreadyout low or ahb_hresp high in AHB reset");
-        hreset_low_edges++;
+        hreset_edges++;
+        if (ahb_checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail($sformatf("ahb_hreadyout %b and ahb_hresp %b at edge %0d of AHB reset", ahb_hreadyout, ahb_hresp,
+                         hreset_edges));
         if (ahb_data_id >= 0) begin
           ahb_state_of[ahb_data_id] = 4;
           if (ahb_is_write[ahb_data_id]) quota_effect(ahb_data_id, 1'b0);
@@ -649,7 +655,7 @@ module burin_bm_tb;
         ahb_data_active <= 1'b0;
       end else begin
         bit bus_ready;
-        hreset_low_edges = 0;
+        hreset_edges = 0;
         bus_ready = ahb_data_id >= 0 ? ahb_hreadyout : 1'b1;
         if (ahb_data_id >= 0) begin
           if (ahb_hreadyout !== 1'b1) begin
@@ -680,7 +686,7 @@ module burin_bm_tb;
         end
         ahb_data_active <= ahb_data_id >= 0;
       end
-    end else begin
+    end else if (!ahb_manual) begin
       if (!hresetn) begin
         ahb_hsel <= 1'($urandom);
         ahb_htrans <= 2'b00;
@@ -979,6 +985,11 @@ module burin_bm_tb;
     ready_percent = '{percent, percent};
   endtask
 
+  task automatic pace_sinks(int period);
+    sink_mode = '{3, 3};
+    ready_period = period;
+  endtask
+
   function automatic void print_rate(string name, real rate);
     $display("FIGURE %s %0.4f", name, rate);
   endfunction
@@ -1001,11 +1012,12 @@ module burin_bm_tb;
   endtask
 
   // Sustained traffic with rates measured over a window after warm-up.
+  real   rate [4];
+  string rate_names [4] = '{"dmaw", "lnrx", "dmar", "lntx"};
+
   task automatic measure_rates(string prefix, int warm_up, int window, output real minimum);
     longint in_start [2];
     longint out_start [2];
-    real    rate [4];
-    string  names [4];
     wait_cycles(warm_up);
     for (int i = 0; i < 2; i++) begin
       in_start[i] = accepted_beats[i];
@@ -1016,11 +1028,43 @@ module burin_bm_tb;
     rate[1] = real'(accepted_beats[1] - in_start[1]) / window;
     rate[2] = real'(sent_beats[1] - out_start[1]) / window;
     rate[3] = real'(sent_beats[0] - out_start[0]) / window;
-    names = '{"dmaw", "lnrx", "dmar", "lntx"};
     minimum = 1.0;
     for (int i = 0; i < 4; i++) begin
-      $display("%s rate %s %0.4f beats per cycle", prefix, names[i], rate[i]);
+      $display("%s rate %s %0.4f beats per cycle", prefix, rate_names[i], rate[i]);
       if (rate[i] < minimum) minimum = rate[i];
+    end
+  endtask
+
+  // Fixed lengths on one input, enough beats to keep it valid for the given number of cycles.
+  function automatic void queue_fixed(int p, int beats, int cycles);
+    for (int total = 0; total < cycles; total += beats) queue_packet(p, 6 + 16 * p, beats, int'($urandom_range(31)));
+  endfunction
+
+  // Keeps the beats up to the end of the packet at the head of a source and drops the rest.
+  function automatic void cut_queue(ref beat_t queue[$]);
+    int keep;
+    keep = 0;
+    while (keep < queue.size() && !queue[keep].eop) keep++;
+    while (queue.size() > keep + 1) void'(queue.pop_back());
+  endfunction
+
+  task automatic cut_and_drain();
+    cut_queue(source_queue_0);
+    cut_queue(source_queue_1);
+    set_sinks(1);
+    drain();
+  endtask
+
+  task automatic read_free_counts(output int total, output string counts);
+    logic [31:0] value;
+    bit          error;
+    total = 0;
+    counts = "";
+    for (int b = 0; b < banks; b++) begin
+      ahb_read(FREE_COUNT_BASE + 12'(4 * b), value, error);
+      if (error) fail($sformatf("ERROR reading FREE_COUNT bank %0d", b));
+      total += int'(value);
+      counts = {counts, $sformatf(" %0d", value)};
     end
   endtask
 
@@ -1710,15 +1754,230 @@ module burin_bm_tb;
     check_registers();
   endtask
 
-  // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("errors=%d", error_limit));
-    void'($urandom(seed));
-    model_reset();
-    $display("test %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, hclk_period);
-    case (test_name)
+  // hresetn falls a third of a cycle after the edge that starts the address phase of a quota access, so the slave
+  // sees the access only at edges with hresetn low. The AHB checks cover every edge of the reset, the power-up one
+  // included. The access does nothing, and the one in the first cycle after hresetn rises is served.
+  task automatic test_ahb_in_reset();
+    logic [31:0] value;
+    bit          error;
+    int          id;
+    watchdog_cycles = 30000;
+    start_up();
+    for (int r = 0; r < 8; r++) write_quota(1, r, 32'h100 + r);
+    for (int trial = 0; trial < 16; trial++) begin
+      int          ring;
+      logic [11:0] addr;
+      bit          write_after;
+      ring = trial % 8;
+      addr = register_addr(QUOTA_BASE, 1, ring);
+      write_after = trial % 4 >= 2;
+
+      // access in the address phase as hresetn falls
+      ahb_hold = 1'b1;
+      while (ahb_address_id >= 0 || ahb_data_id >= 0) @(posedge hclk);
+      @(posedge hclk);
+      ahb_manual = 1'b1;
+      #0.05;
+      ahb_hsel <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_haddr <= addr;
+      ahb_hwrite <= trial % 2;
+      #(hclk_period / 3.0 - 0.05);
+      hresetn = 1'b0;
+      @(posedge hclk);
+      #0.05;
+      ahb_htrans <= 2'b00;
+      ahb_hwdata <= 32'h2a0 + 32'(trial);
+      wait_hclk(4 + trial % 4);
+      ahb_manual = 1'b0;
+
+      // access in the first cycle after hresetn rises
+      if (write_after) id = ahb_issue(1'b1, register_addr(QUOTA_BASE, 0, ring), 32'h200 + 32'(trial));
+      else id = ahb_issue(1'b0, register_addr(QUOTA_BASE, 1, (ring + 1) % 8));
+      release_ahb_reset();
+      ahb_hold = 1'b0;
+      ahb_wait(id);
+      if (ahb_taken_edge[id] != hreset_rise_edge + 1 || ahb_error_of[id]
+          || (!write_after && ahb_rdata_of[id] != 32'h100 + 32'((ring + 1) % 8)))
+        fail($sformatf("%s in the first cycle after hresetn: taken %0d edges after, error %b, data %h",
+                       write_after ? "write" : "read", ahb_taken_edge[id] - hreset_rise_edge, ahb_error_of[id],
+                       ahb_rdata_of[id]));
+      ahb_read(addr, value, error);
+      if (error || value != 32'h100 + 32'(ring))
+        fail($sformatf("%s of RX_QUOTA[%0d] in AHB reset: quota reads %h", trial % 2 ? "write" : "read", ring,
+                       value));
+    end
+    check_registers(1'b0);
+  endtask
+
+  // With one output stalled its input fills all but eight buffers of the pool, then the other input offers a packet
+  // that needs those eight. A writer waits only while no free buffer is left for it, so the packet goes through.
+  task automatic test_starve();
+    int     total;
+    string  counts;
+    longint start;
+    longint beats;
+    int     held;
+    watchdog_cycles = 90000;
+    start_up();
+    for (int p = 0; p < directions; p++) begin
+      int q;
+      int count;
+      string name;
+      q = 1 - p;
+      name = q == 0 ? "dmaw" : "lnrx";
+      sink_mode[p] = 0;
+      sink_mode[q] = 1;
+      for (int i = 0; i < 16; i++) queue_packet(p, i, i < 15 ? MAX_BEATS : 112, 0);
+      start = cycle;
+      while (source_size(p) != 0 && cycle - start < 5000) @(posedge clk);
+      if (source_size(p) != 0) fail($sformatf("%0d of 2032 beats left on %s", source_size(p), p ? "lnrx" : "dmaw"));
+      wait_cycles(300);
+
+      count = packets_out[q];
+      beats = accepted_beats[q];
+      queue_packet(q, 20, 16, 0);
+      start = cycle;
+      while (packets_out[q] == count && cycle - start < 5000) @(posedge clk);
+      if (packets_out[q] == count) begin
+        read_free_counts(total, counts);
+        fail($sformatf("%s packet of 16 beats not out after 5000 cycles, %0d beats taken, FREE_COUNT%s", name,
+                       accepted_beats[q] - beats, counts));
+      end else begin
+        $display("%s packet out %0d cycles after it was offered", name, cycle - start);
+      end
+      check_registers(1'b0);
+      set_sinks(1);
+      drain();
+    end
+
+    // Each input alone with its output stalled takes the whole pool, and buffers freed ahead of the port as well.
+    for (int p = 0; p < directions; p++) begin
+      sink_mode[p] = 0;
+      sink_mode[1 - p] = 1;
+      for (int i = 0; i < 20; i++) queue_packet(p, i, MAX_BEATS, 0);
+      settle();
+      read_free_counts(total, counts);
+      held = 0;
+      for (int r = 0; r < rings; r++) held += in_use[p][r];
+      $display("%s alone: %0d buffers taken, FREE_COUNT%s", p ? "lnrx" : "dmaw", held, counts);
+      if (total != 0 || held < 1024)
+        fail($sformatf("%s alone waits with %0d buffers taken, FREE_COUNT%s", p ? "lnrx" : "dmaw", held, counts));
+      check_registers(1'b0);
+      set_sinks(1);
+      drain();
+    end
+    check_registers(1'b0);
+  endtask
+
+  // The pool fills while lntx is stalled, then every output is ready again and each port must return to full rate.
+  task automatic test_rx_share();
+    real minimum;
+    watchdog_cycles = 60000;
+    start_up();
+    set_sinks(1);
+    queue_fixed(0, 40, 26600);
+    queue_fixed(1, 60, 26600);
+    fork
+      measure_rates("rx_share", 6500, 20000, minimum);
+      begin
+        wait_cycles(1500);
+        sink_mode[0] = 0;
+        wait_cycles(3000);
+        sink_mode[0] = 1;
+      end
+    join
+    print_rate("rx_share_rate_min", minimum);
+    if (minimum < 0.9) fail($sformatf("port rate %0.4f below 0.9 beats per cycle after the lntx stall", minimum));
+    cut_and_drain();
+    check_registers(1'b0);
+  endtask
+
+  // Outputs ready one cycle in a period, inputs always valid. Writers that wait are served in turn, so each
+  // direction gets at least half of the buffers handed out once the pool is full. One output always runs at its
+  // rate, so a port moves at least half of it times its packets' beats per buffer over the other direction's.
+  // The bound keeps the tenth that the rate rule allows.
+  function automatic real beats_per_buffer(int beats);
+    return real'(beats) / ((beats + 1) / 2);
+  endfunction
+
+  task automatic test_half_rate();
+    int  plan [3][3];  // TX beats, RX beats, ready period
+    real minimum;
+    real lowest;
+    real share [2];
+    watchdog_cycles = 120000;
+    start_up();
+    plan = '{'{128, 100, 2}, '{23, 3, 3}, '{23, 3, 4}};
+    lowest = 1.0;
+    for (int k = 0; k < 3; k++) begin
+      string name;
+      name = $sformatf("half_rate %0d/%0d 1 in %0d", plan[k][0], plan[k][1], plan[k][2]);
+      pace_sinks(plan[k][2]);
+      queue_fixed(0, plan[k][0], 23100);
+      queue_fixed(1, plan[k][1], 23100);
+      measure_rates(name, 3000, 20000, minimum);
+      for (int d = 0; d < directions; d++)
+        share[d] = 0.9 / plan[k][2] * beats_per_buffer(plan[k][d]) / (2.0 * beats_per_buffer(plan[k][1 - d]));
+      for (int i = 0; i < 4; i++) begin
+        int d;
+        d = i == 0 || i == 3 ? 0 : 1;
+        if (rate[i] < share[d])
+          fail($sformatf("%s: %s moves %0.4f beats per cycle, below %0.4f", name, rate_names[i], rate[i], share[d]));
+        if (rate[i] / share[d] < lowest) lowest = rate[i] / share[d];
+      end
+      cut_and_drain();
+    end
+    print_rate("half_rate_over_bound_min", lowest);
+    check_registers(1'b0);
+  endtask
+
+  // Full rate with 1-beat packets on one input against 15 to 21 beats on the other.
+  task automatic test_one_beat();
+    int  plan [8][2];  // dmaw beats, lnrx beats
+    real minimum;
+    real lowest;
+    watchdog_cycles = 220000;
+    start_up();
+    set_sinks(1);
+    plan = '{'{1, 15}, '{1, 16}, '{1, 17}, '{1, 18}, '{1, 19}, '{1, 20}, '{1, 21}, '{15, 1}};
+    lowest = 1.0;
+    for (int k = 0; k < 8; k++) begin
+      string name;
+      name = $sformatf("one_beat %0d/%0d", plan[k][0], plan[k][1]);
+      queue_fixed(0, plan[k][0], 23100);
+      queue_fixed(1, plan[k][1], 23100);
+      measure_rates(name, 3000, 20000, minimum);
+      if (minimum < 0.9) fail($sformatf("%s: port rate %0.4f below 0.9 beats per cycle", name, minimum));
+      if (minimum < lowest) lowest = minimum;
+      cut_and_drain();
+    end
+    print_rate("one_beat_rate_min", lowest);
+    check_registers(1'b0);
+  endtask
+
+  // A later test of a list starts from both resets, with the sources, the AHB queue and the bench settings cleared.
+  task automatic restart();
+    assert_core_reset();
+    hresetn = 1'b0;
+    wait_hclk(2);
+    source_queue_0.delete();
+    source_queue_1.delete();
+    in_valid <= '0;
+    source_gap_loaded = '{1'b0, 1'b0};
+    ahb_queue.delete();
+    ahb_hold = 1'b0;
+    ahb_manual = 1'b0;
+    gap_percent = 0;
+    gap_max = 1;
+    scramble = 1'b0;
+    set_sinks(1);
+    ready_watch = '{1'b0, 1'b0};
+    test_start_cycle = cycle;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "quota": test_quota();
@@ -1731,8 +1990,43 @@ module burin_bm_tb;
       "freehold": test_freehold();
       "exhaust": test_exhaust();
       "models": test_models();
-      default: fail($sformatf("unknown test %s", test_name));
+      "ahb_in_reset": test_ahb_in_reset();
+      "starve": test_starve();
+      "rx_share": test_rx_share();
+      "half_rate": test_half_rate();
+      "one_beat": test_one_beat();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  // A run takes one test or a list separated by commas. A list goes on past a failed test, up to its error limit.
+  initial begin
+    string tests [$];
+    int    start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    if (tests.size() > 1) error_limit = 50;
+    void'($value$plusargs("errors=%d", error_limit));
+    void'($urandom(seed));
+    model_reset();
+    $display("test %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period, hclk_period);
+    foreach (tests[k]) begin
+      int errors;
+      errors = error_count;
+      current_test = tests[k];
+      if (k != 0) restart();
+      if (tests.size() > 1) $display("test %s from cycle %0d", current_test, cycle);
+      run_test(current_test);
+      if (tests.size() > 1) $display("test %s: %0d errors", current_test, error_count - errors);
+    end
     wait_cycles(4);
     $display("FIGURE cycles %0d", cycle);
     $display("AHB accesses: %0d OKAY, %0d ERROR, at most %0d wait states", ahb_okay_count, ahb_error_count,
