@@ -1,19 +1,11 @@
 # CELL REPAIRS ON GLOBAL ROUTES
-# The top is detail-routed once, so its slew, clock leaf and hold repairs are made on the global routes, with the
-# routed ECO's choices, and the new cells' nets are routed incrementally. Each step is one batch, because repair
-# commands reroute and scan the whole grid for every cell that they add at this level.
-# On r29's global route they added 4,682 cells, most of them in the spine's top rows, which already held cells over
-# 76% of their area, and the detailed route's first pass then counted 135,739 violations at 30% of its tiles, against
-# 18,264 on r29 itself; it counted 135,988 without the hold cells, and r29's route with the threshold swaps alone
-# counted what r29's did (runs r32, r33). A full global route of the repaired netlist needed 23 extra iterations
-# against 9 and detoured to -785.6 ps of setup. On r33's placement, whose top rows hold 62%, they added 4,126 cells
-# and the first router pass again counted 108,123 violations at 30% of its tiles. A full global route of that
-# repaired netlist then ended without overflow after nine extra iterations (setup -173.8 ps at SS, calibrated), and
-# the router's first pass on it counted 8,765 and 20,782 violations at 20% and 30% of its tiles, against 6,738 and
-# 15,653 for r33's route without repairs (run r33). The incremental routes are the cause: an incremental route in a
-# session that read its global route from the database starts from a grid without the other nets' usage. So the top
-# takes the repairs and then routes every net again.
-set grt_cell_repair 1
+# Off at the top. Its slew, clock leaf and hold repairs add about 4,000 cells in the spine's band under the banks,
+# and the detailed route's first pass counted several times the violations of the unrepaired route after incremental
+# routes of the new nets, and a third more after a full global route of the repaired netlist, which also read worse
+# setup (runs r32, r33). When on, each step is one batch, because repair commands reroute and scan the whole grid for
+# every cell that they add at this level, and every net is routed again afterwards, since an incremental route in a
+# session that read its global route from the database starts from a grid without the other nets' usage.
+set grt_cell_repair 0
 set grt_repair_reroute 1
 # Five congestion iterations on an incremental route ended in minutes at the top (run r30), against hours at 50.
 set grt_repair_iterations 5
