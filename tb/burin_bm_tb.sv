@@ -1902,19 +1902,20 @@ module burin_bm_tb;
   endfunction
 
   task automatic test_half_rate();
-    int  plan [3][3];  // TX beats, RX beats, ready period
+    int  plan [3][4];  // TX beats, RX beats, ready period, cycles from the first TX beat to the first RX beat
     real minimum;
     real lowest;
     real share [2];
     watchdog_cycles = 120000;
     start_up();
-    plan = '{'{128, 100, 2}, '{23, 3, 3}, '{23, 3, 4}};
+    plan = '{'{128, 100, 2, 3}, '{23, 3, 3, 0}, '{23, 3, 4, 0}};
     lowest = 1.0;
     for (int k = 0; k < 3; k++) begin
       string name;
       name = $sformatf("half_rate %0d/%0d 1 in %0d", plan[k][0], plan[k][1], plan[k][2]);
       pace_sinks(plan[k][2]);
       queue_fixed(0, plan[k][0], 23100);
+      wait_cycles(plan[k][3]);
       queue_fixed(1, plan[k][1], 23100);
       measure_rates(name, 3000, 20000, minimum);
       for (int d = 0; d < directions; d++)
