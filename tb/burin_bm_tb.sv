@@ -1957,6 +1957,60 @@ module burin_bm_tb;
     check_registers(1'b0);
   endtask
 
+  // With both outputs stalled one input fills the pool to a few buffers and stops, then the other offers 1-beat
+  // packets, each of which needs a new buffer at its only beat, until it has to wait. A writer waits only while no
+  // free buffer is left for it, so every FREE_COUNT must read 0 while an input waits, the indices held for the idle
+  // writer included. The second input starts after the first has settled, 40 beats before its end, or with it and
+  // spread out, and then the first is left waiting. Gaps stay below the 60 quiet cycles of settling, so that an input
+  // in a gap is not taken for one that waits.
+  task automatic test_last_free();
+    int    left [3] = '{6, 37, 68};  // buffers the filling input leaves
+    int    total;
+    string counts;
+    watchdog_cycles = 90000;
+    start_up();
+    for (int p = 0; p < directions; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        int    w;
+        int    beats;
+        string name;
+        string waiting;
+        w = 1 - p;
+        name = $sformatf("%s %0d buffers left, %s", p ? "lnrx" : "dmaw", left[k],
+                         k == 0 ? "after" : (k == 1 ? "overlapped" : "together"));
+        set_sinks(0);
+        beats = 2 * (1024 - left[k]);
+        for (int i = 0; beats > 0; i++) begin
+          queue_packet(p, i % 32, beats < MAX_BEATS ? beats : MAX_BEATS, $urandom_range(31));
+          beats -= MAX_BEATS;
+        end
+        if (k == 0) settle();
+        if (k == 1) while (source_size(p) > 40) @(posedge clk);
+        if (k == 2) begin
+          gap_percent = 100;
+          gap_max = 40;
+        end
+        for (int i = 0; i < left[k] + 30; i++) begin
+          if (i == left[k]) gap_percent = 0;
+          queue_packet(w, (i + 7) % 32, 1, $urandom_range(31));
+        end
+        gap_percent = 0;
+        settle();
+
+        read_free_counts(total, counts);
+        waiting = "";
+        for (int d = 0; d < directions; d++) if (source_size(d) != 0)
+          waiting = {waiting, $sformatf(" %s with %0d beats", d ? "lnrx" : "dmaw", source_size(d))};
+        $display("last_free %s: waiting%s, FREE_COUNT%s", name, waiting, counts);
+        if (waiting == "") fail($sformatf("%s: no input waits, the pool never ran out", name));
+        else if (total != 0) fail($sformatf("%s: input waits,%s, FREE_COUNT%s", name, waiting, counts));
+        set_sinks(1);
+        drain();
+        check_registers(1'b0);
+      end
+    end
+  endtask
+
   // A later test of a list starts from both resets, with the sources, the AHB queue and the bench settings cleared.
   task automatic restart();
     assert_core_reset();
@@ -1996,6 +2050,7 @@ module burin_bm_tb;
       "rx_share": test_rx_share();
       "half_rate": test_half_rate();
       "one_beat": test_one_beat();
+      "last_free": test_last_free();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
