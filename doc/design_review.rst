@@ -164,7 +164,8 @@ interface* now give.
      - The bank level's own bench drives the pins directly and checks forwarding, the free hold and contention
        cycle by cycle. At the top, bench run raw drops packets between admitted ones, so a long packet starts with
        two buffers of one bank and its link reads wait two deep behind the other reader's.
-     - bank bench (mutants 27 of 30 at the bank level), run r03, bench run raw
+     - bank bench (mutants 27 of 30 at the bank level), run r03, bench run raw; at the top 26 of 30, the four
+       survivors in these paths (run r34)
    * - S9
      - The top's first global route overflowed along the whole spine and over the banks' lower edge (596,664 in a
        five-iteration probe). The spine was sized for the plan's top and a 1,300-bit bus. The top synthesized at
