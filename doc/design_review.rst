@@ -336,12 +336,17 @@ interface* now give.
        by 250.7 ps at SS and hold by 35.5 ps at FF, the latter on a late clock leaf, so the repairs remain to be made
        (row S17).
      - probes on r29's tree and route, run r33
+   * - S20
+     - The allocator that shares held buffers and takes turns leaves three weaker spots. A writer whose head beat
+       waits for a bank write credit keeps one held entry unused, and the other writer can wait for it until the
+       credit returns. Turns are taken only when both writers want one bank in the same cycle. Held entries pass one
+       a cycle, and only while no bank offers an index. The path from the RX write engine's stage register through
+       the allocator to ``lnrx_ready`` is 31 cells long and missed setup by 43.7 ps after placement.
+     - medium
+     - None yet. No bench run shows a port below its rate from them, and the transfer is checked by bench test
+       ``last_free``. The path is left to the layout's repairs (run r34).
+     - bench run 13, run r34
 
-Status on the runs so far (records r01 to r03 in ``runs/``): every bench run named above passes on the RTL, the two
-Murphi models pass and their variants without free credits, without the free hold and with an early free fail as they
-should, the RTL assertions on return FIFO overflow and read latency hold in every run, and the bank's floorplan meets
-52%. Still to come are the four-state reset simulation, the top's placement and global route, the bank's global
-route (R10), the top's global route (R11) and the sign-off IR check (S2).
-
-Since then the bank's global route has passed without overflow and the bank has passed its sign-off run, IR check
-included (run r12). The top's global route overflowed (run r14, row S9), so R11 and R12 stay open at the top.
+Status: every bench run passes on the RTL and the RTL assertions hold in every run (run r34), the Murphi models
+passed and failed on their planted variants as they should (run r03, not run since), the bank is signed off (run
+r34), and the top is not (``signoff/pending``).
