@@ -152,11 +152,11 @@ packet's ring on every beat, ``sop`` on the first beat, ``eop`` on the last and 
 received (0 on the other beats). A packet ended at 128 beats leaves with ``eop`` on beat 128 and ``bytes`` of 0.
 
 ``valid`` may fall between beats of a packet. A beat is held until it is taken. The ring's buffers in use are
-decremented two cycles after the last beat of each buffer is transferred at the port. The buffer itself returns to its bank's free list when that
-beat leaves the bank's return FIFO for the output stage, so while an output is stalled ``FREE_COUNT`` can run up to
-four beats ahead of the port. The ring's packets queued count is decremented
-two cycles after the read engine takes the packet from the descriptor queue, before its first beat is sent. How many
-packets a read engine takes ahead of a stalled output is not specified.
+decremented two cycles after the last beat of each buffer is transferred at the port. The buffer itself returns to its
+bank's free list when that beat leaves the bank's return FIFO for the output stage, so while an output is stalled
+``FREE_COUNT`` can run up to four beats ahead of the port. The ring's packets queued count is decremented two cycles
+after the read engine takes the packet from the descriptor queue, before its first beat is sent. How many packets a
+read engine takes ahead of a stalled output is not specified.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -170,10 +170,10 @@ Rates and latency
 ~~~~~~~~~~~~~~~~~
 
 Each stream moves one beat per cycle. With every input valid and every output ready held high, every port moves at
-least 0.9 beats per cycle, averaged over 20,000 cycles, for any packet lengths, fixed or mixed. Read data reaches its output port
-at most 9 cycles after the read engine issues the read, when no other request contends for the bank. The latency
-from the first beat of a packet at an idle input to its first beat at the output is reported by the testbench as the
-figure ``idle_latency_cycles``.
+least 0.9 beats per cycle, averaged over 20,000 cycles, for any packet lengths, fixed or mixed. Read data reaches its
+output port at most 9 cycles after the read engine issues the read, when no other request contends for the bank. The
+latency from the first beat of a packet at an idle input to its first beat at the output is reported by the testbench
+as the figure ``idle_latency_cycles``.
 
 Registers
 ---------

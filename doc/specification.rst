@@ -276,8 +276,8 @@ crossing. The slave therefore never sees that change before the reset itself.
 
 ASAP7's scan flops have no reset pin. The flops with an asynchronous reset are those of the reset synchronizers, the
 core reset's distribution registers below and the AHB slave's ``taken`` register. Every other control register uses a
-synchronous reset from its domain's synchronizer, and wide data registers have none. The bank gets the top's synchronized core reset through a
-spine register as an ordinary input.
+synchronous reset from its domain's synchronizer, and wide data registers have none. The bank gets the top's
+synchronized core reset through a spine register as an ordinary input.
 
 The core reset's synchronizer sits in the middle of the spine, and its units lie across the whole die, up to the
 port pins at both edges. Each unit therefore takes the reset from a distribution register of its own
