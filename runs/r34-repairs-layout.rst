@@ -136,7 +136,10 @@ The layout picture is ``runs/burin_bm_final_r34.png``.
 Not run
 -------
 
-No sign-off run was made on the top's r34 layout (a whole run takes about 97 minutes), so its crossings check has
-not yet seen the new reset crossings, and scan enable is not yet timed at the top in the shift mode. The scan flush
+No whole sign-off run was made on the top's r34 layout (it takes about 97 minutes), so scan enable is not yet timed
+at the top in the shift mode. Its crossings check alone (``--only crossings``) first failed twice: in the shift
+mode the reset stages feed nothing, since ``scan_mode`` holds them released, and the raw ``hresetn`` clears the
+slave's ``taken`` register, which is no synchronizer. Both got entries of their own with their reasons in
+``signoff/burin_bm.toml``, and the check then passed (11 of 11 items). The scan flush
 of the top's final netlist, the router marker picture and the Murphi models were not run. The routed ECO stays
 skipped at the top.

@@ -90,6 +90,20 @@ scheme = "other"
 from = ["response_data"]
 reason = "read data is held in a core register from before the acknowledge toggle until the next request, and hreadyout rises only after the acknowledge has passed its synchronizer, so the master samples settled data"
 
+# In scan shift scan_mode holds every reset synchronizer and crossing released, so the raw resets reach no running
+# logic there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer, reset crossing and distribution register released in scan shift"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.taken"]
+reason = "taken is cleared by hresetn itself so that no transfer is taken in reset; on the edge at which hresetn is released the master, reset by the same hresetn, still drives IDLE, so taken loads 0 whichever way that edge resolves, and the first transfer after it is taken; make ahb-reset-race checks this at gate level with metastable flops"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -98,4 +112,4 @@ reason = "asserted asynchronously and released through the core reset synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-reason = "asserted asynchronously and released through the AHB reset synchronizer in hclk; the core side of the handshake in clk reads it only through a reset crossing, a reset synchronizer followed by two plain flops; it also clears the AHB slave's taken register directly, which loads only bus inputs of hclk and is released while the master drives IDLE"
+reason = "asserted asynchronously and released through the AHB reset synchronizer in hclk; the core side of the handshake in clk reads it only through a reset crossing, a reset synchronizer followed by two plain flops"

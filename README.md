@@ -16,7 +16,7 @@ last free buffers and take turns for returned ones, and time scan enable in the 
   `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34).
 - The top was taken from synthesis to GDS in run r34. Its detailed route left 1,666 violations in the spine, and
   extracted it misses setup by 221.5 ps and hold by 24.7 ps at FF, with no repair after the clock tree.
-- No sign-off run has been made on the top's r34 layout. The top's last whole sign-off run, r31, was on an earlier
+- No whole sign-off run has been made on the top's r34 layout; its crossings check alone passes. The top's last whole sign-off run, r31, was on an earlier
   RTL and layout, and its misses stand in `signoff/pending` only where r34 has no figure of its own.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
@@ -48,6 +48,7 @@ See the table and `signoff/pending`.
 | Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -221.5 ps at SS (TNS -147.8 ns), hold -7.8 ps at SS and -24.7 ps at FF (open) | r34 |
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -221.5 ps at SS (TNS -152.7 ns), hold -25.2 ps at SS and -32.5 ps at FF (TNS -6.1 ns), the banks' registers 8.5 ps behind the top's on average at SS, every driver with a load annotated | r34 |
 | Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r34 |
+| Top clock-domain crossings (`signoff run signoff/burin_bm.toml --only crossings`) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items, on r34's final netlist | r34 |
 | Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run); top: not timed yet, no sign-off run on r34 | r34 |
 | Top scan chains (flush of the final netlist) | every chain | not run on r34; 21 chains, 33,688 flops, PASS on r27's netlist | r27 |
 | Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | not run on r34; r31 (earlier RTL, r29's route): SIGNOFF FAIL, 19 checks pass, open routing, drc, lvs, slack, clocks, electrical, ir, mutants and size | r31 |
