@@ -367,11 +367,11 @@ detailed routing.
      - both
      - RTL repairs (AHB slave in reset, reset crossings, allocator sharing and turns) and scan enable timed in the
        shift mode; both levels from an empty build folder (flow of commit fc7e54d); the bank's sign-off run; the top
-       through a detailed route without repairs, fill and GDS
+       through a detailed route without repairs, fill and GDS, and its sign-off run (SIGNOFF OPEN, 21 checks pass)
      - -43.7 (placed), -68.1 (after the tree), -64.6 (global route), -221.5 (extracted)
      - -458 (placed), -1,445 (after the tree), -7,705 (global route), -147,811 (extracted)
      - -7.8 (SS), -24.7 (FF) extracted
      - 0 (global route)
-     - 1,666 (detailed route after four passes)
+     - 1,666 (detailed route after four passes), 1,507 router markers and 307 DRC markers in 288 windows (sign-off)
      - 82,618 um2, 61%
      - ``r34-repairs-layout.rst``

@@ -133,13 +133,71 @@ through the bank's views, as in earlier runs; the banks' registers sit 8.5 ps be
 
 The layout picture is ``runs/burin_bm_final_r34.png``.
 
+Top sign-off
+------------
+
+``signoff run signoff/burin_bm.toml -j 6 --record`` on the r34 layout took 99 minutes:
+
+::
+
+    SIGNOFF OPEN burin_bm (not signed off): 21 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r31 (earlier RTL, r29's route)
+     - r34
+   * - size, top cells (buffers and ties aside)
+     - 60,606
+     - 59,223 (limit 48,000)
+   * - routing, router markers listed
+     - 8,417
+     - 1,507 in 30 rules, 0 opens
+   * - drc, rules failing in 288 of 1,440 windows
+     - 14 of 17, 1,199 markers
+     - 12 of 15, 307 markers, most of them M4 spacing and bends in the spine's band; 7 V6 spacing markers sit in clock
+       leaf nets
+   * - lvs, shorts
+     - 439
+     - 159
+   * - setup at SS (func)
+     - -249.4 ps
+     - -221.5 ps, 1,721 of 41,764 endpoints (TNS -147.8 ns)
+   * - hold at SS, TT, FF (func)
+     - -29.4 ps at FF
+     - -7.8, -16.0 and -24.7 ps; 11, 96 and 483 endpoints, all led by ``u_bank1/rd0_rdata`` into a return FIFO
+   * - shift mode, setup at SS with ``scan_en`` timed
+     - not timed
+     - +801.8 ps; shift hold misses only on the functional paths above
+   * - slew at SS, TT, FF
+     - 1,497, 655, 433 pins
+     - 1,120, 390, 261 pins; worst the ``scan_mode`` net into the reset stages (1.44 ns at SS), then the wire
+       buffers of long nets (657 pins)
+   * - clock-pin slew at TT; port skew
+     - 142.8 ps (115 pins); 31.3 ps
+     - 191.2 ps (146 of 19,371 pins, the spine under ``u_bank1``); 53.1 ps at one of 1,091 port registers
+       (``g_unit_reset[12]``, limit 47.2 ps)
+   * - static drop, VSS and VDD at ``u_bank1``
+     - 2.68%, 1.58%
+     - 2.68%, 1.58% (limit 1.5%)
+
+Lock, design, bench, structure, equivalence, coverage, placement, crossings, gate-level simulation, mutants, grid,
+power, parasitics, corners, RTL, exceptions, constraints, SDC, macros, levels and goals passed. The record check
+wrote 20 figures to ``runs/signoff.csv``.
+
+Before this run the crossings check alone (``--only crossings``) failed twice. In the shift mode the reset stages
+feed nothing, since ``scan_mode`` holds them released, and the raw ``hresetn`` clears the slave's ``taken`` register,
+which is no synchronizer. Both got entries of their own with their reasons in ``signoff/burin_bm.toml``, and the
+check then passed, as it does in the whole run.
+
+``scripts/scan_flush.tcl burin_bm`` on the final netlist passed in 1,385 s of Icarus:
+
+::
+
+    SCAN FLUSH PASS: 21 chains, lengths 896 897 897 897 896 897 897 897 896 897 897 897 896 897 897 897 4819 4819 4819 4820 67, parity tiiitiiitiiitiiiiiiti (i inverted, t true), 33692 flops, 5076 cycles (1385 s)
+
 Not run
 -------
 
-No whole sign-off run was made on the top's r34 layout (it takes about 97 minutes), so scan enable is not yet timed
-at the top in the shift mode. Its crossings check alone (``--only crossings``) first failed twice: in the shift
-mode the reset stages feed nothing, since ``scan_mode`` holds them released, and the raw ``hresetn`` clears the
-slave's ``taken`` register, which is no synchronizer. Both got entries of their own with their reasons in
-``signoff/burin_bm.toml``, and the check then passed (11 of 11 items). The scan flush
-of the top's final netlist, the router marker picture and the Murphi models were not run. The routed ECO stays
-skipped at the top.
+The router marker picture and the Murphi models were not run on r34. The routed ECO stays skipped at the top.

@@ -12,19 +12,22 @@ bm_bank,synth_cells,16416
 bm_bank,timed_endpoints,20693
 bm_bank,wire_length_um,276916
 burin_bm,bench_cycles,24118
+burin_bm,bench_half_rate_over_bound_min,1
 burin_bm,bench_idle_latency_cycles,21
+burin_bm,bench_one_beat_rate_min,1
 burin_bm,bench_port_rate_min,0.9984
+burin_bm,bench_rx_share_rate_min,0.9977
 burin_bm,bench_short_rate_min,1
-burin_bm,cell_area_um2,14412.4
+burin_bm,cell_area_um2,14193.2
 burin_bm,core_area_um2,135922
 burin_bm,die_area_um2,137564
-burin_bm,excepted_endpoints,296
-burin_bm,exceptions,10
-burin_bm,hold_slack_ns,-0.029428
+burin_bm,excepted_endpoints,300
+burin_bm,exceptions,9
+burin_bm,hold_slack_ns,-0.024713
 burin_bm,max_delays_ns,0.943
 burin_bm,period_ns,0.943
-burin_bm,power_mw,285.524
-burin_bm,setup_slack_ns,-0.249433
-burin_bm,synth_cells,64733
-burin_bm,timed_endpoints,84711
-burin_bm,wire_length_um,1.65804e+06
+burin_bm,power_mw,283.656
+burin_bm,setup_slack_ns,-0.221527
+burin_bm,synth_cells,63027
+burin_bm,timed_endpoints,104318
+burin_bm,wire_length_um,1.56648e+06

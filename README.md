@@ -16,8 +16,8 @@ last free buffers and take turns for returned ones, and time scan enable in the 
   `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34).
 - The top was taken from synthesis to GDS in run r34. Its detailed route left 1,666 violations in the spine, and
   extracted it misses setup by 221.5 ps and hold by 24.7 ps at FF, with no repair after the clock tree.
-- No whole sign-off run has been made on the top's r34 layout; its crossings check alone passes. The top's last whole sign-off run, r31, was on an earlier
-  RTL and layout, and its misses stand in `signoff/pending` only where r34 has no figure of its own.
+- `signoff run signoff/burin_bm.toml` on r34 gives SIGNOFF OPEN: 21 checks pass, and size, routing, DRC, LVS, slack,
+  clocks, electrical and IR drop stay open. Scan enable is timed at the top in the shift mode and meets setup.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
 See the table and `signoff/pending`.
@@ -48,10 +48,10 @@ See the table and `signoff/pending`.
 | Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -221.5 ps at SS (TNS -147.8 ns), hold -7.8 ps at SS and -24.7 ps at FF (open) | r34 |
 | Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -221.5 ps at SS (TNS -152.7 ns), hold -25.2 ps at SS and -32.5 ps at FF (TNS -6.1 ns), the banks' registers 8.5 ps behind the top's on average at SS, every driver with a load annotated | r34 |
 | Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r34 |
-| Top clock-domain crossings (`signoff run signoff/burin_bm.toml --only crossings`) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items, on r34's final netlist | r34 |
-| Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run); top: not timed yet, no sign-off run on r34 | r34 |
-| Top scan chains (flush of the final netlist) | every chain | not run on r34; 21 chains, 33,688 flops, PASS on r27's netlist | r27 |
-| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | not run on r34; r31 (earlier RTL, r29's route): SIGNOFF FAIL, 19 checks pass, open routing, drc, lvs, slack, clocks, electrical, ir, mutants and size | r31 |
+| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r34 |
+| Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run); top: shift setup +801.8 ps at SS; shift hold misses only on the functional bank read paths (sign-off run) | r34 |
+| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,385 s of Icarus | r34 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass; open: size (59,223 cells), routing (1,507 markers), DRC (12 rules, 307 markers in 288 windows), LVS (159 shorts), slack (as the final stage), clocks (clock-pin slew 191.2 ps at TT, port skew 53.1 ps), electrical (1,120 slew pins at SS) and IR drop (2.68%) | r34 |
 | Revision b0 (write-priority ECO on the a0 database) | SIGNOFF PASS at every level, as a0 | not built yet | none |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs). Probe scripts and patches kept there run
@@ -88,8 +88,8 @@ and a bank moved 8 um east. `make own-checks-negative` runs all five. The open p
 files ("FAIL parasitics at SS: 0 drivers unannotated, 4 partially annotated"). The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
 chains" and "3586 flops, the netlist has 3587"), and the bank-moved case on run r27's top ("channel between u_bank2
 and u_bank3 is 17.97 um"). The uncertainty case failed on r27 too, at -928.2 ps of setup against -356.2 ps without
-it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r27 the
-scan flush of the top's final netlist passed (21 chains, 33,688 flops, 1,779 s of Icarus), the physical targets passed
+it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r34 the
+scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,385 s of Icarus), the physical targets passed
 at the top and flat timing failed (see the table). On run r12's bank the scan flush found four chains of 896 and 897
 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). The SDC limits
 no clock slew, so no clock-slew script is needed.
