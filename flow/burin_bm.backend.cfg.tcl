@@ -6,6 +6,11 @@ set sync_first_stage {*u_*sync*.stage1*}
 
 # CLOCK TREE
 set clock_wire_layer M7
+# Clock nets route on M6 across and M7 up and down. They are estimated with the resistance and capacitance that the
+# global-route stage calibrates for those layers on an extracted route, since M6 is 1.7 times as resistive as the
+# platform's value. With M7's platform value for every clock wire, run r34's tree clocked the spine slice under
+# u_bank1 late once routed, and the bank's read data missed hold into its return FIFO by 24.7 ps at FF.
+set clock_wire_rc {0.020402 0.253650 0.007895 0.147030}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -35,6 +40,10 @@ set macro_clock_repeater_delay 20.0
 # probe). The advance is 40 ps smaller: 26 ps to balance the registers and 14 ps towards the side that misses more.
 set block_clock_advance 224.0
 set setup_margin 10.0
+# Run r34's tree, estimated at placement with 0.208 and 0.234 fF/um of signal wire, read 1,650 and 2,023 failing
+# endpoints (TNS -94.7 and -171.1 ns) against 1,721 (TNS -147.8 ns) on its extracted route, and 857 on the platform's
+# 0.173 fF/um.
+set tree_setup_wire_rc {0.0323 0.225}
 # Detailed routes read long nets slower than global ones (run r06: +10.1 ps at global route, -34.1 ps routed).
 set route_setup_margin 40.0
 # Percent of the slew limit. Extraction read slews up to 27% above the global-route estimates (run r06).

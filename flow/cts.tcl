@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Clock wires are estimated on one upper layer, whose resistance is well below the platform's default for clock
-# nets, and are routed on the upper layers only.
-set_wire_rc -clock -layer $clock_wire_layer
+# Clock wires are routed on the upper layers only. They are estimated on one of them, whose resistance is well below
+# the platform's default for clock nets, or by a level's own values across and up and down (clock_wire_rc).
+if {[info exists clock_wire_rc]} {
+    lassign $clock_wire_rc h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -clock -h_resistance $h_resistance -h_capacitance $h_capacitance -v_resistance $v_resistance \
+        -v_capacitance $v_capacitance
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -balance_levels -repair_clock_nets
@@ -430,9 +436,34 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# SETUP WIRE ESTIMATE
+# A level may repair slew and setup at the slow corner on heavier signal wires than the platform's (tree_setup_wire_rc,
+# resistance and capacitance a micron), since the extracted route reads slower than the placement estimate. Hold is
+# repaired on the platform's wires, so that the slow corner's heavier wires add no delay that hold would count on.
+proc setup_wires {on} {
+    global tree_setup_wire_rc
+    if {![info exists tree_setup_wire_rc]} return
+    if {$on} {
+        lassign $tree_setup_wire_rc resistance capacitance
+    } else {
+        set fast [sta::find_scene FF]
+        set resistance [expr {[est::wire_signal_resistance $fast] * 1e-9}]
+        set capacitance [expr {[est::wire_signal_capacitance $fast] * 1e9}]
+    }
+    set_wire_rc -corner SS -signal -resistance $resistance -capacitance $capacitance
+    estimate_parasitics -placement
+}
+
 # Wires longer than max_wire_length are split here, where it is cheap; once routed on the lower layers such a wire
-# reached 531 ps of slew (r08).
+# reached 531 ps of slew (r08). scan_mode is constant in both modes, and repair skips a constant net, but sign-off
+# still limits its slew (1.44 ns at SS on r34's route).
+set held_inputs [get_ports -quiet scan_mode]
+if {[llength $held_inputs]} { unset_case_analysis $held_inputs }
+setup_wires 1
 repair_design -max_wire_length $max_wire_length
+setup_wires 0
+if {[llength $held_inputs]} { set_case_analysis 0 $held_inputs }
 
 # The new buffers land on sites that are mostly taken, and the legalizer moves them off their nets. Detailed
 # improvement then takes back much of the wire (run r18's legal placement of this stage: 8.3% of the HPWL, 14.8% of
@@ -861,7 +892,9 @@ if {[info exists port_clock_gates] || [info exists port_clock_inputs]} {
     puts [format "cts: mean register clock arrival %.1f ps at SS and %.1f ps at FF" {*}[register_means]]
 }
 
+setup_wires 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns [expr {[info exists setup_repair_tns] ? $setup_repair_tns : 100}] -verbose
+setup_wires 0
 # The margin covers most of the skew that the routed clock wires add to the estimate here (about 30 ps at FF), so
 # that little hold repair is left for the global routes, where it is slow.
 repair_timing -hold -hold_margin $clock_tree_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
