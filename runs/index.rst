@@ -375,3 +375,23 @@ detailed routing.
      - 1,666 (detailed route after four passes), 1,507 router markers and 307 DRC markers in 288 windows (sign-off)
      - 82,618 um2, 61%
      - ``r34-repairs-layout.rst``
+   * - r35
+     - ``burin_bm``
+     - r34's placement; the tree stage on calibrated clock wires and heavier signal wires for setup; global route
+     - -84.3 (after the tree), -58.0 (global route), -194.0 (global route, calibrated)
+     - -123,590 (global route, calibrated)
+     - -18.7 (SS), -28.7 (FF), global route, calibrated
+     - 0 (global route)
+     - not run
+     - 82,859 um2, 61% (after the tree)
+     - ``r35-calibrated-tree.rst``
+   * - r36
+     - ``burin_bm``
+     - as r35, with the ``scan_mode`` net repaired for slew; detailed route without repairs, fill and GDS; sign-off's slack, electrical and clocks checks
+     - -88.4 (after the tree), -39.2 (global route), -159.1 (global route, calibrated), -181.5 (extracted)
+     - -80,489 (global route, calibrated), -71,010 (extracted)
+     - +1.9 (SS), -18.5 (FF), global route, calibrated; -19.9 (SS), -23.4 (FF) extracted
+     - 0 (global route)
+     - 1,877 (detailed route after four passes)
+     - 82,897 um2, 61% (after the tree)
+     - ``r35-calibrated-tree.rst``

@@ -6,7 +6,7 @@ link streams as chains of 64-byte buffers in 64 KB of SRAM, spread over four ban
 four times under the top level `burin_bm`, with 28 SRAM macros in all. An AHB-Lite slave on its own 533 MHz clock
 gives access to per-ring quotas and counters.
 
-![Routed top, run r34](runs/burin_bm_final_r34.png)
+![Routed top, run r36](runs/burin_bm_final_r36.png)
 
 The design is not signed off. Run r34 is the layout of the RTL and constraints at commit fc7e54d, which mend the
 AHB slave in reset, bring each reset into the other clock domain through plain flops, let the two writers share the
@@ -18,6 +18,11 @@ last free buffers and take turns for returned ones, and time scan enable in the 
   extracted it misses setup by 221.5 ps and hold by 24.7 ps at FF, with no repair after the clock tree.
 - `signoff run signoff/burin_bm.toml` on r34 gives SIGNOFF OPEN: 21 checks pass, and size, routing, DRC, LVS, slack,
   clocks, electrical and IR drop stay open. Scan enable is timed at the top in the shift mode and meets setup.
+- Run r36 laid out the top again from r34's placement with the current tree stage, which estimates clock wires and
+  the wires of its setup repair as the extracted route reads them. Extracted, it misses setup by 181.5 ps (TNS
+  -71.0 ns, against -147.8 ns) and hold by 23.4 ps at FF, with 1,877 router violations. Sign-off's slack and
+  electrical checks on r36 read the same setup and hold, a scan output 8.4 ps over its functional budget, and 947
+  slew pins at SS against r34's 1,120. No whole sign-off run was made on r36.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
 See the table and `signoff/pending`.
@@ -42,12 +47,12 @@ See the table and `signoff/pending`.
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +17.6 ps, hold +4.4 ps | r34 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Top placed setup slack at SS | about -47 ps or better | -43.7 ps, TNS -458.5 ps (the RX write engine's stage register through the allocator to `lnrx_ready`, design review S20) | r34 |
-| Top clock tree | 0 or better | setup -68.1 ps (TNS -1.44 ns), hold +6.5 ps at SS and +4.4 ps at FF after 5,773 hold buffers; the lntx output gate's enable -76.2 ps | r34 |
-| Top global route (no repair) | no overflow | no overflow; setup -64.6 ps (TNS -7.7 ns), hold -4.0 ps at SS and -13.7 ps at FF, 541 slew and capacitance misses | r34 |
-| Top detailed route | no violation | 1,666 violations after four passes (49,542, 17,122, 17,891, 1,666), 1 h 28 min at eight threads, peak 27.9 GB, no routed ECO (open) | r34 |
-| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -221.5 ps at SS (TNS -147.8 ns), hold -7.8 ps at SS and -24.7 ps at FF (open) | r34 |
-| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -221.5 ps at SS (TNS -152.7 ns), hold -25.2 ps at SS and -32.5 ps at FF (TNS -6.1 ns), the banks' registers 8.5 ps behind the top's on average at SS, every driver with a load annotated | r34 |
-| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r34 |
+| Top clock tree | 0 or better | setup -88.4 ps on the platform's wires, hold +6.4 ps at SS and +4.9 ps at FF after 6,161 hold buffers; setup repaired on 0.225 fF/um wires to 935 endpoints (TNS -24.0 ns); the lntx output gate's enable -38.1 ps | r36 |
+| Top global route (no repair) | no overflow | no overflow; setup -39.2 ps, hold -10.8 ps at SS and -10.6 ps at FF on the platform's values; on the calibrated values setup -159.1 ps (TNS -80.5 ns), hold +1.9 ps at SS and -18.5 ps at FF, 979 slew and capacitance misses | r36 |
+| Top detailed route | no violation | 1,877 violations after four passes (49,467, 18,578, 18,786, 1,877), 1 h 27 min at eight threads, peak 28.7 GB, no routed ECO (open) | r36 |
+| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -181.5 ps at SS (TNS -71.0 ns), hold -19.9 ps at SS and -23.4 ps at FF (open) | r36 |
+| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -181.5 ps at SS (TNS -76.7 ns), hold -19.9 ps at SS and -24.3 ps at FF (TNS -4.1 ns), the banks' registers 28.6 ps behind the top's on average at SS (18.1 to 37.7 ps bank by bank), every driver with a load annotated | r36 |
+| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 61.0% of the core, SLVT 2.4%, aspect 1.61, channels 9.97 um | r36 |
 | Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r34 |
 | Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run); top: shift setup +801.8 ps at SS; shift hold misses only on the functional bank read paths (sign-off run) | r34 |
 | Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,385 s of Icarus | r34 |
