@@ -81,7 +81,7 @@
       "+test=freehold +seed=10",
       "+test=exhaust +seed=11",
       "+test=models +seed=12",
-      "+test=ahb_in_reset,starve,rx_share,half_rate,one_beat,last_free +seed=13 +verilator+rand+reset+1"
+      "+test=ahb_in_reset,starve,rx_share,half_rate,one_beat,last_free,free_after_reset +seed=13 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",

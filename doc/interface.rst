@@ -250,7 +250,8 @@ accesses to addresses that are not listed are ignored and complete with an OKAY 
      - RO
      - 8:0
      - 256
-     - free buffers of bank ``b``, where indices that the top holds for a writer count as free
+     - free buffers of bank ``b``, where indices on their way from the bank to the top and those that the top holds
+       for a writer count as free
    * - ``0x410``
      - ``QUEUE_LEVEL``
      - RO
@@ -259,7 +260,9 @@ accesses to addresses that are not listed are ignored and complete with an OKAY 
      - descriptors waiting in the TX (7:0) and RX (23:16) queues
 
 A buffer ID is 10 bits, bits 9:8 its bank and bits 7:0 its index, so the free counts add up to 1024 when the block is
-idle.
+idle, and a bank that holds no packet reads 256 in every cycle once the core is initialized. An index stays counted as
+free while its bank hands it to the top, and a writer can take it only from the cycle after it reaches the top's
+allocator, so a writer may wait in a cycle in which ``FREE_COUNT`` counts that index.
 
 Quota writes and reads against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -211,8 +211,11 @@ module bm_allocator
   end
 
   // INDICES HELD AT THE TOP
+  // A pushed index counts from the cycle in which the push is at this input, since the bank's own count has dropped
+  // by then; the bank's slots hold it from the next cycle.
   for (genvar b = 0; b < 4; b++) begin : g_held
-    assign held_count[b] = 4'(bank_count[b]) + 4'(g_writer[0].bank_holds[b]) + 4'(g_writer[1].bank_holds[b]);
+    assign held_count[b] = 4'(bank_count[b]) + 4'(push_valid[b]) + 4'(g_writer[0].bank_holds[b])
+      + 4'(g_writer[1].bank_holds[b]);
   end
 
   // CHECKS

@@ -7,7 +7,7 @@ BENCH_PERIOD := +period_ns=0.943
 # Runs as test:seed or test:seed:plusarg, one a plusargs entry of the design description, which allows twelve. A test
 # field may list several tests separated by commas.
 BENCH_RUNS := workload:1 stalls:2 quota:3 raw,short:4 reset_core:6 reset_ahb:7 reset_min:8 ahb:9 freehold:10 exhaust:11 \
-  models:12 ahb_in_reset,starve,rx_share,half_rate,one_beat,last_free:13:verilator+rand+reset+1
+  models:12 ahb_in_reset,starve,rx_share,half_rate,one_beat,last_free,free_after_reset:13:verilator+rand+reset+1
 
 .PHONY: bench bench-build estimate
 

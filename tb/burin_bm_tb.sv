@@ -2011,6 +2011,47 @@ module burin_bm_tb;
     end
   endtask
 
+  // FREE_COUNT[b] counts every buffer of a bank that holds no packet, the indices that the bank is handing to the top
+  // and those that the top holds for a writer included, so it reads 256 at any moment once the core is initialized.
+  // After a core reset of the minimum length, with no packet sent, the banks hand their first indices to the top as
+  // the core becomes ready, and reads that wait through the initialization are served in those cycles. Each reset
+  // places four reads, one a bank, one clk cycle later than the reset before, so that the reads are served over the
+  // first cycles of the core's ready and some cycles after.
+  task automatic test_free_after_reset();
+    real         shortest;
+    int          ids [4];
+    int          bank;
+    logic [31:0] value;
+    watchdog_cycles = 40000;
+    shortest = 8 * clk_period > 4 * hclk_period ? 8 * clk_period : 4 * hclk_period;
+    start_up();
+    for (int offset = 0; offset < 48; offset++) begin
+      wait_cycles(20);
+      assert_core_reset();
+      #(shortest);
+      rst_n = 1'b1;
+      core_reset_rise_cycle = cycle + 1;
+      ahb_hold = 1'b1;
+      for (int i = 0; i < banks; i++) begin
+        bank = (offset + i) % banks;
+        ids[i] = ahb_issue(1'b0, FREE_COUNT_BASE + 12'(4 * bank));
+      end
+      wait_cycles(40 + offset);
+      ahb_hold = 1'b0;
+      for (int i = 0; i < banks; i++) begin
+        bank = (offset + i) % banks;
+        ahb_wait(ids[i]);
+        value = ahb_rdata_of[ids[i]];
+        if (ahb_error_of[ids[i]] || value != 32'd256)
+          fail($sformatf("FREE_COUNT bank %0d read %0d clk cycles after rst_n rose: error %b, %0d, %0d wait states",
+                         bank, 40 + offset, ahb_error_of[ids[i]], value, ahb_waits_of[ids[i]]));
+      end
+      if (!(in_ready[0] === 1'b1 && in_ready[1] === 1'b1))
+        fail($sformatf("input readies low %0d cycles after rst_n rose", cycle - core_reset_rise_cycle));
+    end
+    check_registers();
+  endtask
+
   // A later test of a list starts from both resets, with the sources, the AHB queue and the bench settings cleared.
   task automatic restart();
     assert_core_reset();
@@ -2051,6 +2092,7 @@ module burin_bm_tb;
       "half_rate": test_half_rate();
       "one_beat": test_one_beat();
       "last_free": test_last_free();
+      "free_after_reset": test_free_after_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
