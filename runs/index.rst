@@ -395,3 +395,13 @@ detailed routing.
      - 1,877 (detailed route after four passes)
      - 82,897 um2, 61% (after the tree)
      - ``r35-calibrated-tree.rst``
+   * - r37
+     - ``burin_bm``
+     - RTL of commit e79e672 (``FREE_COUNT`` counts an index at the allocator's input); synthesis to GDS by ``make`` with the flow of commit bedba1d, the bank as r34; the top's sign-off run
+     - +0.1 (placed), -85.4 (after the tree), -38.0 (global route), -146.1 (global route, calibrated), -182.8 (extracted)
+     - 0 (placed), -66,750 (global route, calibrated), -61,729 (extracted)
+     - -54.4 (SS), -42.4 (FF) extracted
+     - 0 (global route)
+     - 2,073 (detailed route after four passes)
+     - 83,320 um2, 61% (after the tree)
+     - ``r37-free-count.rst``

@@ -6,23 +6,21 @@ link streams as chains of 64-byte buffers in 64 KB of SRAM, spread over four ban
 four times under the top level `burin_bm`, with 28 SRAM macros in all. An AHB-Lite slave on its own 533 MHz clock
 gives access to per-ring quotas and counters.
 
-![Routed top, run r36](runs/burin_bm_final_r36.png)
+![Routed top, run r37](runs/burin_bm_final_r37.png)
 
-The design is not signed off. Run r34 is the layout of the RTL and constraints at commit fc7e54d, which mend the
-AHB slave in reset, bring each reset into the other clock domain through plain flops, let the two writers share the
-last free buffers and take turns for returned ones, and time scan enable in the shift mode.
+The design is not signed off. Run r37 is the layout of the RTL at commit e79e672, in which `FREE_COUNT` counts an
+index in the cycle in which its bank's push reaches the allocator, made by `make final-burin_bm` with the flow of
+commit bedba1d.
 
-- The bank's RTL did not change. Rebuilt from an empty build folder with the flow of the same commit, it passes
-  `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34).
-- The top was taken from synthesis to GDS in run r34. Its detailed route left 1,666 violations in the spine, and
-  extracted it misses setup by 221.5 ps and hold by 24.7 ps at FF, with no repair after the clock tree.
-- `signoff run signoff/burin_bm.toml` on r34 gives SIGNOFF OPEN: 21 checks pass, and size, routing, DRC, LVS, slack,
-  clocks, electrical and IR drop stay open. Scan enable is timed at the top in the shift mode and meets setup.
-- Run r36 laid out the top again from r34's placement with the current tree stage, which estimates clock wires and
-  the wires of its setup repair as the extracted route reads them. Extracted, it misses setup by 181.5 ps (TNS
-  -71.0 ns, against -147.8 ns) and hold by 23.4 ps at FF, with 1,877 router violations. Sign-off's slack and
-  electrical checks on r36 read the same setup and hold, a scan output 8.4 ps over its functional budget, and 947
-  slew pins at SS against r34's 1,120. No whole sign-off run was made on r36.
+- The bank's RTL did not change after run r34. Rebuilt from an empty build folder with the flow of commit fc7e54d,
+  it passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34). In r37 the current flow ran its
+  tree stage again and wrote the same database, so the top uses r34's bank.
+- The top was taken from synthesis to GDS in run r37. Its detailed route left 2,073 violations in the spine, and
+  extracted it misses setup by 182.8 ps (TNS -61.7 ns) and hold by 54.4 ps at SS and 42.4 ps at FF. The hold misses
+  start at the RX write engine's registers behind a clock gate that the tree stage fed from a leaf about 250 um away,
+  through three wire buffers (run r37).
+- `signoff run signoff/burin_bm.toml` on r37 gives SIGNOFF OPEN. Size, routing, DRC, LVS, slack, clocks, electrical
+  and IR drop stay open, and the other checks pass. Scan enable is timed at the top in the shift mode and meets setup.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
 See the table and `signoff/pending`.
@@ -31,32 +29,33 @@ See the table and `signoff/pending`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained rate, every port (bench run workload) | at least 0.9 beats per cycle | 0.9984 | r34 |
-| Rate for any fixed or mixed lengths (bench test one_beat: TX 1-beat packets against RX 15 to 21 beats, and the mirror) | at least 0.9 beats per cycle | 1.0000 on every port | r34 |
-| RX after TX has held the pool (bench test rx_share) | at least 0.9 beats per cycle | 0.9977 | r34 |
-| Outputs ready one cycle in 2, 3 or 4 (bench test half_rate) | each direction at least 0.9 of its turn-taking share | every port at or over its bound | r34 |
-| A writer with no packet holds no buffer that the other needs (bench test starve) | the packet leaves, FREE_COUNT consistent | passes | r34 |
+| Sustained rate, every port (bench run workload) | at least 0.9 beats per cycle | 0.9984 | r37 |
+| Rate for any fixed or mixed lengths (bench test one_beat: TX 1-beat packets against RX 15 to 21 beats, and the mirror) | at least 0.9 beats per cycle | 1.0000 on every port | r37 |
+| RX after TX has held the pool (bench test rx_share) | at least 0.9 beats per cycle | 0.9977 | r37 |
+| Outputs ready one cycle in 2, 3 or 4 (bench test half_rate) | each direction at least 0.9 of its turn-taking share | every port at or over its bound | r37 |
+| A writer with no packet holds no buffer that the other needs (bench test starve) | the packet leaves, FREE_COUNT consistent | passes | r37 |
+| An idle bank's FREE_COUNT after a core reset (bench test free_after_reset, reads served over the first cycles of the core's ready) | 256 at every read | passes; fails on the allocator before commit e79e672 (255 after 7 wait states) | r37 |
 | Read latency, issue to port | at most 9 cycles | 8 cycles (RTL assertion, no contention) | r03, r34 |
-| Bench, all runs on the RTL | pass | 13 of 13 pass, about 15 s | r34 |
-| No unknown control output after reset (Icarus, `make xcheck`) | none | none in 562 cycles | r34 |
-| AHB slave against resets at any moment (`make ahb-reset-race`, gate level, metastable flops) | pass | PASS, 363 reads cut by `rst_n` at 121 offsets, 36 `hresetn` cases; fails on each cause put back | r34 |
-| Coverage, lines and branches | 90% | passes | r34 |
+| Bench, all runs on the RTL | pass | 12 of 12 runs (19 tests) pass, about 21 s | r37 |
+| No unknown control output after reset (Icarus, `make xcheck`) | none | none in 562 cycles | r37 |
+| AHB slave against resets at any moment (`make ahb-reset-race`, gate level, metastable flops) | pass | PASS, 363 reads cut by `rst_n` at 121 offsets, 36 `hresetn` cases; fails on each cause put back | r37 |
+| Coverage, lines and branches | 90% | 99.5% and 99.5% | r37 |
 | Mutants, bank level | 26 of 30, 14 of 20 | passes (bank sign-off run) | r34 |
-| Mutants, top level | 26 of 30, 14 of 20 | 26 of 30, control passes (the four survivors in the bank's forwarding, free queue and read queue paths, design review S8) | r34 |
-| Cells, all levels | about 112,000 | 128,699 at synthesis (16,416 a bank, 63,035 top), `QUEUE_DEPTH` 4 | r34 |
+| Mutants, top level | 26 of 30, 14 of 20 | 26 of 30, control 20 of 20 (the four survivors in the bank's forwarding, free queue and read queue paths, design review S8) | r37 |
+| Cells, all levels | about 112,000 | 130,726 at synthesis (16,416 a bank, run r34; 65,062 top), `QUEUE_DEPTH` 4 | r37 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +17.6 ps, hold +4.4 ps | r34 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
-| Top placed setup slack at SS | about -47 ps or better | -43.7 ps, TNS -458.5 ps (the RX write engine's stage register through the allocator to `lnrx_ready`, design review S20) | r34 |
-| Top clock tree | 0 or better | setup -88.4 ps on the platform's wires, hold +6.4 ps at SS and +4.9 ps at FF after 6,161 hold buffers; setup repaired on 0.225 fF/um wires to 935 endpoints (TNS -24.0 ns); the lntx output gate's enable -38.1 ps | r36 |
-| Top global route (no repair) | no overflow | no overflow; setup -39.2 ps, hold -10.8 ps at SS and -10.6 ps at FF on the platform's values; on the calibrated values setup -159.1 ps (TNS -80.5 ns), hold +1.9 ps at SS and -18.5 ps at FF, 979 slew and capacitance misses | r36 |
-| Top detailed route | no violation | 1,877 violations after four passes (49,467, 18,578, 18,786, 1,877), 1 h 27 min at eight threads, peak 28.7 GB, no routed ECO (open) | r36 |
-| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -181.5 ps at SS (TNS -71.0 ns), hold -19.9 ps at SS and -23.4 ps at FF (open) | r36 |
-| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -181.5 ps at SS (TNS -76.7 ns), hold -19.9 ps at SS and -24.3 ps at FF (TNS -4.1 ns), the banks' registers 28.6 ps behind the top's on average at SS (18.1 to 37.7 ps bank by bank), every driver with a load annotated | r36 |
-| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 61.0% of the core, SLVT 2.4%, aspect 1.61, channels 9.97 um | r36 |
-| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r34 |
-| Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run); top: shift setup +801.8 ps at SS; shift hold misses only on the functional bank read paths (sign-off run) | r34 |
-| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,385 s of Icarus | r34 |
-| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 21 checks pass; open: size (59,223 cells), routing (1,507 markers), DRC (12 rules, 307 markers in 288 windows), LVS (159 shorts), slack (as the final stage), clocks (clock-pin slew 191.2 ps at TT, port skew 53.1 ps), electrical (1,120 slew pins at SS) and IR drop (2.68%) | r34 |
+| Top placed setup slack at SS | about -47 ps or better | +0.1 ps, hold -15.6 ps | r37 |
+| Top clock tree | 0 or better | setup -85.4 ps on the platform's wires, hold +7.5 ps at SS and +4.8 ps at FF after 8,503 hold buffers; setup repaired on 0.225 fF/um wires to 594 endpoints (TNS -28.1 ns); the lntx output gate's enable -89.0 ps | r37 |
+| Top global route (no repair) | no overflow | no overflow; setup -38.0 ps, hold -19.7 ps at SS and -19.8 ps at FF on the platform's values; on the calibrated values setup -146.1 ps (TNS -66.7 ns), hold -14.6 ps at SS and -28.9 ps at FF, 1,264 slew and capacitance misses | r37 |
+| Top detailed route | no violation | 2,073 violations after four passes (52,362, 19,794, 20,008, 2,073), 1 h 37 min at eight threads, peak 29.0 GB, no routed ECO (open) | r37 |
+| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -182.8 ps at SS (TNS -61.7 ns), hold -54.4 ps at SS and -42.4 ps at FF (TNS -3.4 ns at SS) (open) | r37 |
+| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -182.8 ps at SS (TNS -83.6 ns), hold -54.4 ps at SS and -42.4 ps at FF (TNS -2.7 ns), the banks' registers 26.7 ps behind the top's on average at SS (2.2 to 43.7 ps bank by bank), every driver with a load annotated | r37 |
+| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 61.3% of the core, SLVT 2.5%, aspect 1.61, channels 9.97 um | r37 |
+| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r37 |
+| Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run, r34); top: shift setup +510.7 ps at SS, +756.1 ps on scan_en's paths; shift hold misses on the same paths as the functional mode (sign-off run) | r37 |
+| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,492 s of Icarus | r37 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF OPEN; open: size (61,100 cells), routing (1,898 router markers in 29 rules, no opens), DRC (10 rules, 316 markers in 288 windows), LVS (189 shorts), slack (as the final stage), clocks (clock-pin slew 84.2 ps at TT, port skew 83.8 ps at SS), electrical (1,209 slew pins at SS) and IR drop (2.68%) | r37 |
 | Revision b0 (write-priority ECO on the a0 database) | SIGNOFF PASS at every level, as a0 | not built yet | none |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs). Probe scripts and patches kept there run
@@ -93,8 +92,8 @@ and a bank moved 8 um east. `make own-checks-negative` runs all five. The open p
 files ("FAIL parasitics at SS: 0 drivers unannotated, 4 partially annotated"). The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
 chains" and "3586 flops, the netlist has 3587"), and the bank-moved case on run r27's top ("channel between u_bank2
 and u_bank3 is 17.97 um"). The uncertainty case failed on r27 too, at -928.2 ps of setup against -356.2 ps without
-it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r34 the
-scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,385 s of Icarus), the physical targets passed
+it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r37 the
+scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,492 s of Icarus), the physical targets passed
 at the top and flat timing failed (see the table). On run r12's bank the scan flush found four chains of 896 and 897
 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). The SDC limits
 no clock slew, so no clock-slew script is needed.
@@ -110,7 +109,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of function (lock, design, bench, coverage, mutants), bank flow through placement with the floorplan check, and `signoff run --early` on both levels |
-| `make bench` | builds the bench with Verilator and runs all thirteen runs |
+| `make bench` | builds the bench with Verilator and runs all twelve runs |
 | `make model` | runs the Murphi models (outside CI, about four minutes) |
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
