@@ -70,6 +70,7 @@ ahb-reset-race-negative:
 include model/murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # LEVELS
 synth: synth-bm_bank synth-burin_bm
@@ -89,11 +90,12 @@ ci-early: place-bm_bank synth-burin_bm
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --early build/burin_bm/synth.v --out build/signoff/ci-early-burin_bm
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on each level and then the project's own checks. It takes
-# hours and runs outside CI. Every step runs, and the target fails if any of them failed.
+# Builds the bank to GDS and the top's layout by its ECO, runs the sign-off command on each level and then the
+# project's own checks. It takes hours and runs outside CI. Every step runs, and the target fails if any of them
+# failed. The top is synthesized from the current RTL too, since equivalence compares the layout with that netlist.
 signoff:
 	$(MAKE) final-bm_bank views-bm_bank
-	$(MAKE) final-burin_bm
+	$(MAKE) synth-burin_bm eco-burin_bm
 	@status=0; \
 	$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) || status=1; \
@@ -102,11 +104,12 @@ signoff:
 
 own-checks: xcheck
 	@status=0; \
-	for level in bm_bank burin_bm; do \
-		tclsh scripts/scan_flush.tcl $$level || status=1; \
-		env LEVEL=$$level $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/physical_targets.tcl || status=1; \
-	done; \
-	sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	tclsh scripts/scan_flush.tcl bm_bank || status=1; \
+	tclsh scripts/scan_flush.tcl burin_bm -netlist $(ECO_DIR)/final.v || status=1; \
+	env LEVEL=bm_bank $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/physical_targets.tcl || status=1; \
+	env LEVEL=burin_bm ODB=$(ECO_DIR)/final.odb $(OPENROAD) -no_init -no_splash -threads 1 -exit \
+		scripts/physical_targets.tcl || status=1; \
+	env FLAT_TOP=$(ECO_DIR) sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	exit $$status
 
 # Each own check must refuse a bad input, for the reason that the case plants. Flat timing needs a final top, and
@@ -123,7 +126,7 @@ own-checks-negative:
 	! env LEVEL=burin_bm AMEND=tests/cases/physical_targets_bank_moved.tcl \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/physical_targets.tcl > $(CHECKS_DIR)/bank_moved.log 2>&1
 	grep "^FAIL channel between u_bank2 and u_bank3" $(CHECKS_DIR)/bank_moved.log
-	! env FLAT_SDC=tests/cases/flat_timing_setup_uncertainty.sdc FLAT_OUT=$(CHECKS_DIR)/flat_timing \
+	! env FLAT_TOP=$(ECO_DIR) FLAT_SDC=tests/cases/flat_timing_setup_uncertainty.sdc FLAT_OUT=$(CHECKS_DIR)/flat_timing \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing.log 2>&1
 	grep "^FAIL setup at SS misses" $(CHECKS_DIR)/flat_timing.log
 	mkdir -p $(CHECKS_DIR)/open_port_bank
@@ -132,7 +135,7 @@ own-checks-negative:
 		awk -f tests/cases/flat_timing_open_port.awk build/bm_bank/final_$$corner.spef \
 			> $(CHECKS_DIR)/open_port_bank/final_$$corner.spef || exit 1; \
 	done
-	! env FLAT_BANK=$(CHECKS_DIR)/open_port_bank FLAT_OUT=$(CHECKS_DIR)/open_port \
+	! env FLAT_TOP=$(ECO_DIR) FLAT_BANK=$(CHECKS_DIR)/open_port_bank FLAT_OUT=$(CHECKS_DIR)/open_port \
 		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/open_port.log 2>&1
 	grep "^FAIL parasitics at SS: 0 drivers unannotated, 4 partially annotated" $(CHECKS_DIR)/open_port.log
 

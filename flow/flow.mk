@@ -170,12 +170,15 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.hash
 $(BUILD)/%/gds.hash: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*) FORCE
 	$(hash_inputs)
 
+# $(call gds_command,LEVEL,FOLDER)
+gds_command = klayout -zz -rd design=$(1) -rd def_file=$(2)/final.def \
+	-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$(1)),$(BUILD)/bm_bank/views/bm_bank.lef)" \
+	-rd gds_files="$(LAYOUT_GDS) $(GDS_BLOCKS_$(1))" -rd allow_empty="fake.*" \
+	-rd out_file=$(2)/final.gds -r flow/gds.py
+
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.hash
-	$(call run,$(BUILD)/$*/gds.log,klayout -zz -rd design=$* -rd def_file=$(BUILD)/$*/final.def \
-		-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$*),$(BUILD)/bm_bank/views/bm_bank.lef)" \
-		-rd gds_files="$(LAYOUT_GDS) $(GDS_BLOCKS_$*)" -rd allow_empty="fake.*" \
-		-rd out_file=$(BUILD)/$*/final.gds -r flow/gds.py)
+	$(call run,$(BUILD)/$*/gds.log,$(call gds_command,$*,$(BUILD)/$*))
 	@grep "^gds:" $(BUILD)/$*/gds.log
 
 # BANK VIEWS

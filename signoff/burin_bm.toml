@@ -2,9 +2,9 @@ include = "signoff/burin_bm.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout judged, by default the flow's own (another with -D top=FOLDER).
+# The layout judged, by default the top's ECO on its base database (another with -D top=FOLDER).
 [vars]
-top = "build/burin_bm"
+top = "build/burin_bm_eco"
 
 [files]
 synth = "build/burin_bm/synth.v"
