@@ -6,8 +6,11 @@ ECO_BASE_COMMIT := fc7e54d
 ECO_BASE_TREE := $(BUILD)/eco_base
 ECO_BASE ?= $(ECO_BASE_TREE)/build/burin_bm/4_cts.odb
 ECO_DIR := $(BUILD)/burin_bm_eco
-ECO_RUN = env THREADS=$(FLOW_THREADS) LEVEL=burin_bm BUILD_DIR=$(ECO_DIR) ECO_BASE=$(abspath $(ECO_BASE)) \
-	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# The ECO's stages run at fourteen threads, which halves the detailed route's time against the flow's eight, and
+# repeat exactly only at that count.
+ECO_THREADS := 14
+ECO_RUN = env THREADS=$(ECO_THREADS) LEVEL=burin_bm BUILD_DIR=$(ECO_DIR) ECO_BASE=$(abspath $(ECO_BASE)) \
+	$(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_STAGE_INPUTS := $(OPENROAD_SCRIPTS) flow/burin_bm.cfg.tcl flow/burin_bm.backend.cfg.tcl $(SDC_burin_bm)
 
 .PHONY: eco-burin_bm eco-base-burin_bm

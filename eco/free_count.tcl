@@ -85,11 +85,84 @@ proc check_count_polarity {inst} {
 
 # FREE COUNT
 # FREE_COUNT adds an index whose push is at the allocator's input. The status path sums each bank's registered free
-# count with the indices held at the top, so the push is added to the registered count as it leaves its register.
-# The count registers hold only an inverted output, and each bank's sum is formed on those outputs: a ripple of OR
-# gates carries the inverted carry, and an XNOR gives each inverted sum bit. The scan chain keeps the register's own
-# output, and every other load moves to the sum.
+# count with the count of indices held at the top, so the push is added to the registered count as it leaves its
+# register. The count registers hold only an inverted output, and each bank's sum is formed on those outputs: a
+# ripple of OR gates carries the inverted carry, and an XNOR gives each inverted sum bit. The scan chain keeps the
+# register's own output, and every other load moves to the sum.
+#
+# The RTL adds the push inside the 4-bit held count, which wraps when the held count is already 15. That needs a
+# bank count of 7 and four entries of that bank in each writer's candidates, so the registers name it. The sum then
+# takes 16 off its upper five bits, by a borrow ripple of AND gates and an XOR on each inverted bit.
 set moved 0
+set made 0
+
+proc place_at_inputs {inst} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [[$driver getInst] getLocation] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+            incr count
+        }
+    }
+    if {$count} { $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}] }
+}
+
+# Returns a net that is high when every listed net has its listed value, from gates placed at their inputs.
+proc all_of {literals prefix} {
+    global made
+    set block [ord::get_db_block]
+    set terms {}
+    foreach {value gate_name} {0 NOR 1 AND} {
+        set group {}
+        foreach {net wanted} $literals {
+            if {$wanted == $value} { lappend group $net }
+        }
+        while {[llength $group]} {
+            set chunk [lrange $group 0 2]
+            set group [lrange $group 3 end]
+            if {[llength $chunk] == 1 && $value == 1} {
+                lappend terms [lindex $chunk 0]
+                continue
+            }
+            set master [dict get {NOR,1 INVx1 NOR,2 NOR2x1 NOR,3 NOR3x1 AND,2 AND2x2 AND,3 AND3x1} \
+                $gate_name,[llength $chunk]]_ASAP7_75t_L
+            set gate [new_cell $master ${prefix}_$made 0 0]
+            set out [odb::dbNet_create $block ${prefix}_net_$made]
+            incr made
+            foreach net $chunk pin {A B C} {
+                if {$net ne ""} { connect $gate $pin $net }
+            }
+            connect $gate Y $out
+            place_at_inputs $gate
+            lappend terms $out
+        }
+    }
+    while {[llength $terms] > 1} {
+        set chunk [lrange $terms 0 2]
+        set terms [lrange $terms 3 end]
+        set gate [new_cell [dict get {2 AND2x2 3 AND3x1} [llength $chunk]]_ASAP7_75t_L ${prefix}_$made 0 0]
+        set out [odb::dbNet_create $block ${prefix}_net_$made]
+        incr made
+        foreach net $chunk pin {A B C} {
+            if {$net ne ""} { connect $gate $pin $net }
+        }
+        connect $gate Y $out
+        place_at_inputs $gate
+        lappend terms $out
+    }
+    return [lindex $terms 0]
+}
+
+proc register_n {name} {
+    return [output_net [find_inst_or_fail $name]]
+}
+
 for {set bank 0} {$bank < 4} {incr bank} {
     set push [find_inst_or_fail "g_spine\\\[$bank\\\].u_slice.alloc_push\$_SDFF_PN0_"]
     lassign [$push getLocation] x y
@@ -97,6 +170,22 @@ for {set bank 0} {$bank < 4} {incr bank} {
     connect $tap A [output_net $push]
     set carry_n [odb::dbNet_create $block eco_free_count_carry_n_${bank}_0]
     connect $tap Y $carry_n
+
+    # The wrap: the push, a bank count of 7, both candidate counts at 4 or more and all eight entries of this bank,
+    # each as the value that its register's inverted output must show.
+    set literals [list $carry_n 0]
+    for {set bit 0} {$bit < 3} {incr bit} {
+        lappend literals [register_n "u_allocator.bank_count\\\[$bank\\\]\\\[$bit\\\]\$_SDFF_PN0_"] 0
+    }
+    foreach writer {0 1} {
+        lappend literals [register_n "candidate_count\\\[[expr {3 * $writer + 2}]\\\]\$_SDFF_PN0_"] 0
+        for {set entry 0} {$entry < 4} {incr entry} {
+            set base [expr {40 * $writer + 10 * $entry}]
+            lappend literals [register_n "candidate_id\\\[[expr {$base + 8}]\\\]\$_DFF_P_"] [expr {1 - ($bank & 1)}]
+            lappend literals [register_n "candidate_id\\\[[expr {$base + 9}]\\\]\$_DFF_P_"] [expr {1 - ($bank >> 1)}]
+        }
+    }
+    set borrow [all_of $literals eco_free_count_wrap_$bank]
 
     for {set bit 0} {$bit < 9} {incr bit} {
         set count [find_inst_or_fail "bank_free_count\\\[[expr {9 * $bank + $bit}]\\\]\$_DFF_P_"]
@@ -116,6 +205,21 @@ for {set bank 0} {$bank < 4} {incr bank} {
         connect $sum A $count_n
         connect $sum B $carry_n
         connect $sum Y $sum_n
+        if {$bit >= 4} {
+            set wrapped [new_cell XOR2x1_ASAP7_75t_L eco_free_count_wrapped_${bank}_$bit $x $y]
+            set wrapped_n [odb::dbNet_create $block eco_free_count_wrapped_n_${bank}_$bit]
+            connect $wrapped A $sum_n
+            connect $wrapped B $borrow
+            connect $wrapped Y $wrapped_n
+            if {$bit < 8} {
+                set next_borrow [new_cell AND2x2_ASAP7_75t_L eco_free_count_borrow_${bank}_$bit $x $y]
+                connect $next_borrow A $borrow
+                connect $next_borrow B $sum_n
+                set borrow [odb::dbNet_create $block eco_free_count_borrow_n_${bank}_[expr {$bit + 1}]]
+                connect $next_borrow Y $borrow
+            }
+            set sum_n $wrapped_n
+        }
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $sum_n
@@ -130,7 +234,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
 }
-puts "eco: free count sums on 4 banks, $moved loads moved to the sums"
+puts "eco: free count sums on 4 banks, $moved loads moved to the sums, $made gates for the wrap"
 
 # PORT SKEW
 # The reset stage of unit 12 feeds lntx_valid, so it is a port register, and its clock leaf reaches it 53.1 ps before
