@@ -405,3 +405,13 @@ detailed routing.
      - 2,073 (detailed route after four passes)
      - 83,320 um2, 61% (after the tree)
      - ``r37-free-count.rst``
+   * - r38
+     - ``burin_bm``
+     - the ``FREE_COUNT`` repair as an ECO on r34's clocked top (``eco/free_count.tcl``, 156 cells), then the flow's global route, detailed route and final stages of commit 338250d at fourteen threads; the top's hand-off layout
+     - -91.5 (global route), -214.9 (extracted)
+     - -148,538 (extracted)
+     - -9.1 (SS), -19.0 (FF) extracted
+     - 0 (global route)
+     - 2,150 (detailed route after four passes)
+     - 82,638 um2, 61% (final)
+     - ``r38-free-count-eco.rst``

@@ -6,21 +6,23 @@ link streams as chains of 64-byte buffers in 64 KB of SRAM, spread over four ban
 four times under the top level `burin_bm`, with 28 SRAM macros in all. An AHB-Lite slave on its own 533 MHz clock
 gives access to per-ring quotas and counters.
 
-![Routed top, run r37](runs/burin_bm_final_r37.png)
+![Routed top, run r38](runs/burin_bm_final_r38.png)
 
-The design is not signed off. Run r37 is the layout of the RTL at commit e79e672, in which `FREE_COUNT` counts an
-index in the cycle in which its bank's push reaches the allocator, made by `make final-burin_bm` with the flow of
-commit bedba1d.
+The design is not signed off. The top's layout is run r38: run r34's placed and clocked top, built by `make` at
+commit fc7e54d, with the `FREE_COUNT` repair of commit e79e672 made on it by an ECO (`eco/free_count.tcl`), then
+routed and finished by the flow's own stages (`make eco-burin_bm`). Run r37, the same RTL taken from synthesis with
+the current flow, read worse than r34 in hold and port skew and is not the hand-off.
 
 - The bank's RTL did not change after run r34. Rebuilt from an empty build folder with the flow of commit fc7e54d,
-  it passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34). In r37 the current flow ran its
-  tree stage again and wrote the same database, so the top uses r34's bank.
-- The top was taken from synthesis to GDS in run r37. Its detailed route left 2,073 violations in the spine, and
-  extracted it misses setup by 182.8 ps (TNS -61.7 ns) and hold by 54.4 ps at SS and 42.4 ps at FF. The hold misses
-  start at the RX write engine's registers behind a clock gate that the tree stage fed from a leaf about 250 um away,
-  through three wire buffers (run r37).
-- `signoff run signoff/burin_bm.toml` on r37 gives SIGNOFF OPEN. Size, routing, DRC, LVS, slack, clocks, electrical
-  and IR drop stay open, and the other checks pass. Scan enable is timed at the top in the shift mode and meets setup.
+  it passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34), and the top uses that bank.
+- The ECO adds each bank's push to its registered free count, with the held count's 4-bit wrap, in 155 gates, and
+  delays the clock of the one port register that r34 clocked too early. Sign-off's equivalence check proves the
+  edited netlist equal to the current RTL's synthesis (run r38).
+- Extracted, r38 misses setup by 214.9 ps at SS (r34: 221.5 ps) and hold by 9.1, 9.6 and 19.0 ps at SS, TT and FF
+  (r34: 7.8, 16.0 and 24.7 ps). Its detailed route left 2,150 violations (r34: 1,666). Port skew is within its limit at every corner (36.8 ps at SS against 47.2 ps), and clock-pin slew at TT reads 214.7 ps (r34: 191.2 ps).
+- Only sign-off's slack, clocks, electrical, equivalence, structure, placement and gate-level bench checks ran on
+  r38. Size, routing, DRC, LVS and IR drop stand at their r34 and r37 figures in `signoff/pending` and were not run
+  on r38.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
 See the table and `signoff/pending`.
@@ -42,24 +44,26 @@ See the table and `signoff/pending`.
 | Coverage, lines and branches | 90% | 99.5% and 99.5% | r37 |
 | Mutants, bank level | 26 of 30, 14 of 20 | passes (bank sign-off run) | r34 |
 | Mutants, top level | 26 of 30, 14 of 20 | 26 of 30, control 20 of 20 (the four survivors in the bank's forwarding, free queue and read queue paths, design review S8) | r37 |
-| Cells, all levels | about 112,000 | 130,726 at synthesis (16,416 a bank, run r34; 65,062 top), `QUEUE_DEPTH` 4 | r37 |
+| Cells, all levels | about 112,000 | 130,726 at synthesis of the current RTL (16,416 a bank, run r34; 65,062 top, run r37), `QUEUE_DEPTH` 4; the top's layout is r34's netlist of 63,035 cells with 156 ECO cells | r37, r38 |
 | Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +17.6 ps, hold +4.4 ps | r34 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
-| Top placed setup slack at SS | about -47 ps or better | +0.1 ps, hold -15.6 ps | r37 |
-| Top clock tree | 0 or better | setup -85.4 ps on the platform's wires, hold +7.5 ps at SS and +4.8 ps at FF after 8,503 hold buffers; setup repaired on 0.225 fF/um wires to 594 endpoints (TNS -28.1 ns); the lntx output gate's enable -89.0 ps | r37 |
-| Top global route (no repair) | no overflow | no overflow; setup -38.0 ps, hold -19.7 ps at SS and -19.8 ps at FF on the platform's values; on the calibrated values setup -146.1 ps (TNS -66.7 ns), hold -14.6 ps at SS and -28.9 ps at FF, 1,264 slew and capacitance misses | r37 |
-| Top detailed route | no violation | 2,073 violations after four passes (52,362, 19,794, 20,008, 2,073), 1 h 37 min at eight threads, peak 29.0 GB, no routed ECO (open) | r37 |
-| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -182.8 ps at SS (TNS -61.7 ns), hold -54.4 ps at SS and -42.4 ps at FF (TNS -3.4 ns at SS) (open) | r37 |
-| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -182.8 ps at SS (TNS -83.6 ns), hold -54.4 ps at SS and -42.4 ps at FF (TNS -2.7 ns), the banks' registers 26.7 ps behind the top's on average at SS (2.2 to 43.7 ps bank by bank), every driver with a load annotated | r37 |
-| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 61.3% of the core, SLVT 2.5%, aspect 1.61, channels 9.97 um | r37 |
-| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r37 |
+| Top placed setup slack at SS | about -47 ps or better | -43.7 ps (TNS -458.5 ps), the layout's placement | r34 |
+| Top clock tree | 0 or better | setup -68.1 ps, hold +6.5 ps at SS and +4.4 ps at FF after 5,773 hold buffers, the layout's tree | r34 |
+| Top global route (no repair) | no overflow | no overflow after the ECO; setup -91.5 ps, hold -8.9 ps at SS and -13.0 ps at FF, 551 slew and capacitance misses | r38 |
+| Top detailed route | no violation | 2,150 violations after four passes (51,071, 18,875, 19,343, 2,150), 1 h 01 min at fourteen threads, peak 31.0 GB, no routed ECO (open) | r38 |
+| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -214.9 ps at SS (TNS -148.5 ns), hold -9.1 ps at SS and -19.0 ps at FF (TNS -2.0 ns at SS) (open) | r38 |
+| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -214.9 ps at SS (TNS -153.3 ns), hold -18.0 ps at SS and -26.9 ps at FF (TNS -4.6 ns at FF), every driver with a load annotated | r38 |
+| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r38 |
+| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items (on r37; not run on r38) | r37 |
 | Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run, r34); top: shift setup +510.7 ps at SS, +756.1 ps on scan_en's paths; shift hold misses on the same paths as the functional mode (sign-off run) | r37 |
-| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,492 s of Icarus | r37 |
-| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF OPEN; open: size (61,100 cells), routing (1,898 router markers in 29 rules, no opens), DRC (10 rules, 316 markers in 288 windows), LVS (189 shorts), slack (as the final stage), clocks (clock-pin slew 84.2 ps at TT, port skew 83.8 ps at SS), electrical (1,209 slew pins at SS) and IR drop (2.68%) | r37 |
+| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,635 s of Icarus | r38 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | on r38, checks slack, clocks, electrical, equiv, structure, placement and gatesim only: equiv, structure, placement and gatesim pass; slack (setup -214.9 ps, hold -9.1, -9.6 and -19.0 ps at SS, TT and FF, `scan_out[18]` 0.4 ps over its output budget), electrical (1,121 slew pins at SS) and clocks (clock-pin slew 214.7 ps at TT; port skew passes, 36.8 ps at SS) open; the whole run on r37 gave SIGNOFF OPEN with 21 checks passing | r38, r37 |
 | Revision b0 (write-priority ECO on the a0 database) | SIGNOFF PASS at every level, as a0 | not built yet | none |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs). Probe scripts and patches kept there run
-at the commit that their run record names, outside the build and CI.
+at the commit that their run record names, outside the build and CI. `make final-burin_bm` still takes the top from
+synthesis with the current flow, as in run r37, but its layout is not the hand-off; the stage scripts that r38 runs
+after its ECO are those of commit 338250d.
 
 ## Layout of the repository
 
@@ -70,6 +74,7 @@ at the commit that their run record names, outside the build and CI.
 | `model/` | the Python reference model and the Murphi models of the buffer protocol and bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow/flow.mk` |
+| `eco/` | the top's `FREE_COUNT` ECO on run r34's clocked database and its make rules |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
 | `doc/` | specification, interface, partition, models and design review |
 | `runs/` | the table of runs, run records and layout pictures |
@@ -92,9 +97,8 @@ and a bank moved 8 um east. `make own-checks-negative` runs all five. The open p
 files ("FAIL parasitics at SS: 0 drivers unannotated, 4 partially annotated"). The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
 chains" and "3586 flops, the netlist has 3587"), and the bank-moved case on run r27's top ("channel between u_bank2
 and u_bank3 is 17.97 um"). The uncertainty case failed on r27 too, at -928.2 ps of setup against -356.2 ps without
-it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r37 the
-scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,492 s of Icarus), the physical targets passed
-at the top and flat timing failed (see the table). On run r12's bank the scan flush found four chains of 896 and 897
+it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r38 the
+physical targets passed at the top and flat timing failed (see the table); the scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,635 s of Icarus). On run r12's bank the scan flush found four chains of 896 and 897
 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). The SDC limits
 no clock slew, so no clock-slew script is needed.
 
@@ -114,8 +118,9 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
 | `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `route` can first make slew, clock-leaf and hold repairs on the global routes, which the top leaves off (`flow/burin_bm.grt.cfg.tcl`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
+| `make eco-burin_bm` | the top's hand-off layout: rebuilds run r34's clocked top at commit fc7e54d in `build/eco_base` (or takes `ECO_BASE=FILE`), makes the `FREE_COUNT` ECO on it (`eco/free_count.tcl`) and runs the flow's global route, detailed route and final stages on the result into `build/burin_bm_eco` |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and the project's own checks (hours, outside CI) |
+| `make signoff` | rebuilds the bank to GDS and the top by `make eco-burin_bm`, runs `signoff run` on each and the project's own checks (hours, outside CI) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the final databases, and each on its planted bad input |
 | `make xcheck` | the four-state reset check in Icarus; `make xcheck-negative` shows it failing on a copy with one reset removed |
