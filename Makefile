@@ -90,15 +90,18 @@ ci-early: place-bm_bank synth-burin_bm
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --early build/burin_bm/synth.v --out build/signoff/ci-early-burin_bm
 
 # SIGN-OFF
-# Builds the bank to GDS and the top's layout by its ECO, runs the sign-off command on each level and then the
-# project's own checks. It takes hours and runs outside CI. Every step runs, and the target fails if any of them
-# failed. The top is synthesized from the current RTL too, since equivalence compares the layout with that netlist.
+# Builds the bank to GDS and the top's layout by its ECO, runs the sign-off command on each level whose build
+# finished and then the project's own checks. It takes hours and runs outside CI. Every step runs, and the target
+# fails if any of them failed. The top is synthesized from the current RTL too, since equivalence compares the layout
+# with that netlist.
 signoff:
-	$(MAKE) final-bm_bank views-bm_bank
-	$(MAKE) synth-burin_bm eco-burin_bm
 	@status=0; \
-	$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) || status=1; \
+	if $(MAKE) final-bm_bank views-bm_bank; then \
+		$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) || status=1; \
+	else echo "signoff: the bank's build failed"; status=1; fi; \
+	if $(MAKE) synth-burin_bm eco-burin_bm; then \
+		$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) || status=1; \
+	else echo "signoff: the top's build failed"; status=1; fi; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

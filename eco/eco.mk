@@ -15,9 +15,15 @@ ECO_STAGE_INPUTS := $(OPENROAD_SCRIPTS) flow/burin_bm.cfg.tcl flow/burin_bm.back
 
 .PHONY: eco-burin_bm eco-base-burin_bm
 
-$(ECO_BASE_TREE)/build/burin_bm/4_cts.odb:
-	rm -rf $(ECO_BASE_TREE) && mkdir -p $(ECO_BASE_TREE)
-	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE_TREE)
+# The base's tree is unpacked again only when ECO_BASE_COMMIT names another commit; its own make then redoes the
+# stages whose inputs changed, so a stopped build resumes.
+$(ECO_BASE_TREE)/build/burin_bm/4_cts.odb: FORCE
+	@commit=$$(git rev-parse --verify $(ECO_BASE_COMMIT)^{commit}) || exit 1; \
+	if [ "$$(cat $(ECO_BASE_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
+		echo "unpacking commit $$commit into $(ECO_BASE_TREE)"; \
+		rm -rf $(ECO_BASE_TREE) && mkdir -p $(ECO_BASE_TREE) && \
+		git archive $$commit | tar -x -C $(ECO_BASE_TREE) && echo $$commit > $(ECO_BASE_TREE)/.commit || exit 1; \
+	fi
 	$(MAKE) -C $(ECO_BASE_TREE) cts-burin_bm
 
 $(ECO_DIR)/eco.hash: $(ECO_BASE) eco/free_count.tcl $(ECO_STAGE_INPUTS) $(ROUTED_BANK_VIEWS) FORCE

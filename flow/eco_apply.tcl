@@ -1,3 +1,4 @@
+set routed_block_views 1
 source flow/load.tcl
 source flow/repair_procs.tcl
 source flow/$level.eco.cfg.tcl

@@ -4,6 +4,19 @@ set out_dir $::env(BUILD_DIR)
 source flow/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 
+# BANK VIEWS
+# Up to placement the top reads the views of the placed bank. From the clock tree on, a stage sets
+# routed_block_views and reads the views of the routed bank, abstract and timing alike.
+proc block_view {block kind {corner SS}} {
+    global block_dir
+    set suffix [expr {$kind eq "lef" ? "" : "_$corner"}]
+    if {[info exists ::routed_block_views]} {
+        if {$kind ne "lef"} { set suffix _[dict get {SS slow TT typical FF fast} $corner] }
+        return $block_dir/views/$block$suffix.$kind
+    }
+    return $block_dir/$block$suffix.$kind
+}
+
 # PHYSICAL LIBRARIES
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -13,20 +26,10 @@ foreach macro $level_macros {
     read_lef $lef_dir/$macro.lef
 }
 foreach block $level_blocks {
-    read_lef $block_dir/$block.lef
+    read_lef [block_view $block lef]
 }
 
 # TIMING LIBRARIES
-# Up to placement the top times the banks by views of the placed bank. From the clock tree on, a stage sets
-# routed_block_views and gets the views of the routed bank.
-proc block_liberty {block corner} {
-    global block_dir
-    if {[info exists ::routed_block_views]} {
-        return $block_dir/views/${block}_[dict get {SS slow TT typical FF fast} $corner].lib
-    }
-    return $block_dir/${block}_$corner.lib
-}
-
 # Setup is timed at SS and hold at SS and FF. The macros have a typical view only, used at both corners.
 set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {SS FF}}]
 define_corners {*}$corners
@@ -38,7 +41,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib_dir/$macro.lib
     }
     foreach block $level_blocks {
-        read_liberty -corner $corner [block_liberty $block $corner]
+        read_liberty -corner $corner [block_view $block lib $corner]
     }
 }
 
