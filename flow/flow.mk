@@ -101,7 +101,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.hash
 	$(call run,$(BUILD)/$*/place.log,$(OPENROAD_RUN) flow/place.tcl)
 	@grep -E "^(worst slack|tns|Design area|threshold)" $(BUILD)/$*/place.log
 	klayout -zz -rd def_file=$(BUILD)/$*/3_place.def -rd png_file=$(BUILD)/$*/place.png -rd width_pixels=600 \
-		-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$*),$(BUILD)/bm_bank/bm_bank.lef)" -r flow/layout_image.py
+		-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$*),$(abspath $(BUILD)/bm_bank/bm_bank.lef))" -r flow/layout_image.py
 
 # SCAN CHAINS
 $(BUILD)/%/stitch.hash: $(BUILD)/%/3_place.odb flow/stitch.tcl $(OPENROAD_SCRIPTS) flow/%.cfg.tcl flow/%.backend.cfg.tcl $$(SDC_$$*) FORCE
@@ -173,7 +173,7 @@ $(BUILD)/%/gds.hash: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*) FORCE
 # $(call gds_command,LEVEL,FOLDER)
 gds_command = klayout -zz -rd design=$(1) -rd def_file=$(2)/final.def \
 	-rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$(1)),$(BUILD)/bm_bank/views/bm_bank.lef)" \
+	-rd lefs="$(LAYOUT_LEFS) $(if $(filter burin_bm,$(1)),$(abspath $(BUILD)/bm_bank/views/bm_bank.lef))" \
 	-rd gds_files="$(LAYOUT_GDS) $(GDS_BLOCKS_$(1))" -rd allow_empty="fake.*" \
 	-rd out_file=$(2)/final.gds -r flow/gds.py
 

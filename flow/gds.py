@@ -1,10 +1,16 @@
+import os
 import re
 import sys
 
 import pya
 
-# The LEF files are given by absolute path. A path in the technology file would count from the DEF's folder, and
-# a DEF streamed from elsewhere then loses its vias with only a warning.
+# KLayout reads a relative LEF path from the DEF's folder and puts a dummy macro in place of a LEF it can't find,
+# with only a warning, so every LEF must be given by an absolute path to a file.
+for lef in lefs.split():
+    if not os.path.isabs(lef) or not os.path.isfile(lef):
+        print(f"gds: error: LEF {lef} is not an absolute path to a file")
+        sys.exit(1)
+
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
