@@ -415,3 +415,13 @@ detailed routing.
      - 2,150 (detailed route after four passes)
      - 82,638 um2, 61% (final)
      - ``r38-free-count-eco.rst``
+   * - r39
+     - both
+     - from an empty build folder (commit caae734): the bank to GDS and views with its sign-off run; the ECO base's tree at commit fc7e54d to the top's clock tree; the ``FREE_COUNT`` ECO on it; the global route stopped unfinished
+     - bank +17.6 (final); top -68.1 (after the tree)
+     - top -1,444.5 (after the tree)
+     - bank +41.2 (SS), +6.0 (FF) final; top +6.5 (SS), +4.4 (FF) after the tree
+     - global route stopped in its congestion iterations
+     -
+     - 82,618 um2, 61% (top after the tree)
+     - ``r39-clean-build.rst``

@@ -8,13 +8,18 @@ gives access to per-ring quotas and counters.
 
 ![Routed top, run r38](runs/burin_bm_final_r38.png)
 
-The design is not signed off. The top's layout is run r38: run r34's placed and clocked top, built by `make` at
-commit fc7e54d, with the `FREE_COUNT` repair of commit e79e672 made on it by an ECO (`eco/free_count.tcl`), then
-routed and finished by the flow's own stages (`make eco-burin_bm`). Run r37, the same RTL taken from synthesis with
-the current flow, read worse than r34 in hold and port skew and is not the hand-off.
+The design is not signed off. The top's hand-off layout is the one that `make eco-burin_bm` builds: run r34's placed
+and clocked top, rebuilt by `make` at commit fc7e54d, with the `FREE_COUNT` repair of commit e79e672 made on it by
+an ECO (`eco/free_count.tcl`), then routed and finished by the flow's own stages. The top's layout figures below are
+run r38's, whose ECO started from r34's finished database (the same netlist, placement and tree, with fill and
+wires). Run r39 built from an empty build folder: the rebuilt clocked top ends its tree stage with r34's figures, and
+its ECO ran on it, but its global route was stopped unfinished and its detailed route, final stage and sign-off run
+have not been run. Run r37, the same RTL taken from synthesis with the current flow, read worse than r34 in hold and
+port skew and is not the hand-off.
 
-- The bank's RTL did not change after run r34. Rebuilt from an empty build folder with the flow of commit fc7e54d,
-  it passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 27 checks, run r34), and the top uses that bank.
+- The bank's RTL did not change after run r34. Rebuilt from an empty build folder by `make` at commit caae734, it
+  is byte for byte the bank of commit fc7e54d and passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 28
+  checks, run r39); the top uses that bank.
 - The ECO adds each bank's push to its registered free count, with the held count's 4-bit wrap, in 155 gates, and
   delays the clock of the one port register that r34 clocked too early. Sign-off's equivalence check proves the
   edited netlist equal to the current RTL's synthesis (run r38).
@@ -45,7 +50,7 @@ See the table and `signoff/pending`.
 | Mutants, bank level | 26 of 30, 14 of 20 | passes (bank sign-off run) | r34 |
 | Mutants, top level | 26 of 30, 14 of 20 | 26 of 30, control 20 of 20 (the four survivors in the bank's forwarding, free queue and read queue paths, design review S8) | r37 |
 | Cells, all levels | about 112,000 | 130,726 at synthesis of the current RTL (16,416 a bank, run r34; 65,062 top, run r37), `QUEUE_DEPTH` 4; the top's layout is r34's netlist of 63,035 cells with 156 ECO cells | r37, r38 |
-| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +17.6 ps, hold +4.4 ps | r34 |
+| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +17.6 ps, hold +4.4 ps, 24 min at `-j 4` | r39 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Top placed setup slack at SS | about -47 ps or better | -43.7 ps (TNS -458.5 ps), the layout's placement | r34 |
 | Top clock tree | 0 or better | setup -68.1 ps, hold +6.5 ps at SS and +4.4 ps at FF after 5,773 hold buffers, the layout's tree | r34 |
@@ -118,9 +123,9 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make estimate` | the reference model's throughput estimate |
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to the named stage, into `build/` |
 | `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `route` can first make slew, clock-leaf and hold repairs on the global routes, which the top leaves off (`flow/burin_bm.grt.cfg.tcl`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
-| `make eco-burin_bm` | the top's hand-off layout: rebuilds run r34's clocked top at commit fc7e54d in `build/eco_base` (or takes `ECO_BASE=FILE`), makes the `FREE_COUNT` ECO on it (`eco/free_count.tcl`) and runs the flow's global route, detailed route and final stages on the result into `build/burin_bm_eco` |
+| `make eco-burin_bm` | the top's hand-off layout: rebuilds run r34's clocked top at commit fc7e54d in `build/eco_base` with that commit's own make (unpacked again only when `ECO_BASE_COMMIT` names another commit, so a stopped build resumes), or takes `ECO_BASE=FILE`, makes the `FREE_COUNT` ECO on it (`eco/free_count.tcl`) and runs the flow's global route, detailed route and final stages on the result into `build/burin_bm_eco` |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
-| `make signoff` | rebuilds the bank to GDS and the top by `make eco-burin_bm`, runs `signoff run` on each and the project's own checks (hours, outside CI) |
+| `make signoff` | rebuilds the bank to GDS and its views and runs `signoff run` on it, synthesizes the top and builds its layout by `make eco-burin_bm` and runs `signoff run` on it, then the project's own checks; a level whose build fails gets no sign-off run, the other steps still run, and the target fails if any step failed (hours, outside CI: from an empty build folder the bank and the ECO base's tree took about 4 h 20 min side by side, run r39, and the bank's sign-off run 24 min at `-j 4`; the ECO's detailed route took 1 h 01 min at fourteen threads in run r38) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the final databases, and each on its planted bad input |
 | `make xcheck` | the four-state reset check in Icarus; `make xcheck-negative` shows it failing on a copy with one reset removed |
