@@ -90,19 +90,27 @@ ci-early: place-bm_bank synth-burin_bm
 	$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) --early build/burin_bm/synth.v --out build/signoff/ci-early-burin_bm
 
 # SIGN-OFF
-# Builds the bank to GDS and the top's layout by its ECO, runs the sign-off command on each level whose build
-# finished and then the project's own checks. It takes hours and runs outside CI. Every step runs, and the target
-# fails if any of them failed. The top is synthesized from the current RTL too, since equivalence compares the layout
-# with that netlist.
+# Builds the bank to GDS and its views, then the top's layout by its ECO, and runs the sign-off command on each level
+# and the project's own checks. It takes hours and runs outside CI. The bank's sign-off runs beside the top's build,
+# and the top's beside the own checks, each into its log in build/signoff/logs. Every step runs, and the target fails
+# if any of them failed. The top is synthesized from the current RTL too, since equivalence compares the layout with
+# that netlist. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
 signoff:
-	@status=0; \
-	if $(MAKE) final-bm_bank views-bm_bank; then \
-		$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) || status=1; \
-	else echo "signoff: the bank's build failed"; status=1; fi; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	if ! $(MAKE) final-bm_bank views-bm_bank; then echo "signoff: the bank's build failed"; exit 1; fi; \
+	status=0; \
+	$(SIGNOFF) run signoff/bm_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/bm_bank.log 2>&1 & \
+	runs=$$!; \
 	if $(MAKE) synth-burin_bm eco-burin_bm; then \
-		$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) || status=1; \
+		$(SIGNOFF) run signoff/burin_bm.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/burin_bm.log 2>&1 & \
+		runs="$$runs $$!"; \
 	else echo "signoff: the top's build failed"; status=1; fi; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for log in $(SIGNOFF_LOGS)/*.log; do echo "$$log:"; tail -n 1 $$log; done; \
+	grep -E "^[A-Z ]+ (PASS|FAIL)" $(SIGNOFF_LOGS)/own-checks.log; \
 	exit $$status
 
 own-checks: xcheck

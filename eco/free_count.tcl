@@ -159,8 +159,23 @@ proc all_of {literals prefix} {
     return [lindex $terms 0]
 }
 
+# The wrap term reads each register through a buffer of its own beside it, shared by the four banks' terms, so that
+# the register's first stage keeps its load. Without them the taps on candidate_count[2] and [5] slowed the paths into
+# u_ahb_core.direct_registered by about 15 ps (run r38).
+set taps [dict create]
+
 proc register_n {name} {
-    return [output_net [find_inst_or_fail $name]]
+    global taps made
+    if {[dict exists $taps $name]} { return [dict get $taps $name] }
+    set register [find_inst_or_fail $name]
+    lassign [$register getLocation] x y
+    set tap [new_cell BUFx2_ASAP7_75t_L eco_free_count_tap_$made $x $y]
+    set net [odb::dbNet_create [ord::get_db_block] eco_free_count_tap_net_$made]
+    incr made
+    connect $tap A [output_net $register]
+    connect $tap Y $net
+    dict set taps $name $net
+    return $net
 }
 
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -234,7 +249,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
 }
-puts "eco: free count sums on 4 banks, $moved loads moved to the sums, $made gates for the wrap"
+puts "eco: free count sums on 4 banks, $moved loads moved to the sums, $made gates for the wrap, [dict size $taps] of them register taps"
 
 # PORT SKEW
 # The reset stage of unit 12 feeds lntx_valid, so it is a port register, and its clock leaf reaches it 53.1 ps before

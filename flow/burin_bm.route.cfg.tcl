@@ -1,5 +1,6 @@
 # DETAILED ROUTE
 # A scratch route of run r26's tree took about 40 minutes a pass at six threads and left 48,698 violations after the
-# first pass and 16,248 after the second. The first pass to GDS stops after iteration 3, the fourth pass, violations
-# left (run r27: 57,805, 23,073, 22,308 and 2,781 violations after the four passes).
-set route_end_iteration 3
+# first pass and 16,248 after the second. The route to GDS stops after iteration 5, the sixth pass. The first two
+# passes after the full ones work only around the markers: on the bank they took 302 violations to 4 in five minutes,
+# where the top's fourth pass left 1,666 and 2,150 on two routes of one placement (runs r34, r38).
+set route_end_iteration 5
