@@ -425,3 +425,13 @@ detailed routing.
      -
      - 82,618 um2, 61% (top after the tree)
      - ``r39-clean-build.rst``
+   * - r40
+     - both
+     - ``make signoff`` from a clean checkout of commit 5f053f0 with r39's build kept: the ECO with register taps for its wrap term, six detailed-route passes, both sign-off runs and the own checks; the top's hand-off layout
+     - bank +17.6 (final); top -70.4 (global route), -230.0 (extracted)
+     - top -161,534 (extracted)
+     - top -3.5 (SS), -9.2 (TT), -16.9 (FF) extracted
+     - 0 (global route)
+     - 46 (detailed route after six passes); 3 DRC markers, 8 LVS shorts
+     - 82,640 um2, 61% (final)
+     - ``r40-signoff-build.rst``

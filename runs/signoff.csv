@@ -18,16 +18,16 @@ burin_bm,bench_one_beat_rate_min,1
 burin_bm,bench_port_rate_min,0.9984
 burin_bm,bench_rx_share_rate_min,0.9977
 burin_bm,bench_short_rate_min,1
-burin_bm,cell_area_um2,14895.6
+burin_bm,cell_area_um2,14215.2
 burin_bm,core_area_um2,135922
 burin_bm,die_area_um2,137564
 burin_bm,excepted_endpoints,300
 burin_bm,exceptions,9
-burin_bm,hold_slack_ns,-0.054432
+burin_bm,hold_slack_ns,-0.016901
 burin_bm,max_delays_ns,0.943
 burin_bm,period_ns,0.943
-burin_bm,power_mw,285.825
-burin_bm,setup_slack_ns,-0.182757
+burin_bm,power_mw,283.704
+burin_bm,setup_slack_ns,-0.229967
 burin_bm,synth_cells,65054
 burin_bm,timed_endpoints,104318
-burin_bm,wire_length_um,1.64483e+06
+burin_bm,wire_length_um,1.56959e+06

@@ -6,28 +6,20 @@ link streams as chains of 64-byte buffers in 64 KB of SRAM, spread over four ban
 four times under the top level `burin_bm`, with 28 SRAM macros in all. An AHB-Lite slave on its own 533 MHz clock
 gives access to per-ring quotas and counters.
 
-![Routed top, run r38](runs/burin_bm_final_r38.png)
+![Routed top, run r40](runs/burin_bm_final_r40.png)
 
 The design is not signed off. The top's hand-off layout is the one that `make eco-burin_bm` builds: run r34's placed
 and clocked top, rebuilt by `make` at commit fc7e54d, with the `FREE_COUNT` repair of commit e79e672 made on it by
-an ECO (`eco/free_count.tcl`), then routed and finished by the flow's own stages. The top's layout figures below are
-run r38's, whose ECO started from r34's finished database (the same netlist, placement and tree, with fill and
-wires). Run r39 built from an empty build folder: the rebuilt clocked top ends its tree stage with r34's figures, and
-its ECO ran on it, but its global route was stopped unfinished and its detailed route, final stage and sign-off run
-have not been run. Run r37, the same RTL taken from synthesis with the current flow, read worse than r34 in hold and
-port skew and is not the hand-off.
+an ECO (`eco/free_count.tcl`), then routed and finished by the flow's own stages. Every figure of the layouts below
+comes from run r40, `make signoff` from a clean checkout of commit 5f053f0, unless the table names another run.
 
-- The bank's RTL did not change after run r34. Rebuilt from an empty build folder by `make` at commit caae734, it
-  is byte for byte the bank of commit fc7e54d and passes `signoff run signoff/bm_bank.toml` (SIGNOFF PASS, 28
-  checks, run r39); the top uses that bank.
-- The ECO adds each bank's push to its registered free count, with the held count's 4-bit wrap, in 155 gates, and
+- The bank passes its sign-off run (SIGNOFF PASS). The top uses that bank.
+- The ECO adds each bank's push to its registered free count, with the held count's 4-bit wrap, in 185 cells, and
   delays the clock of the one port register that r34 clocked too early. Sign-off's equivalence check proves the
-  edited netlist equal to the current RTL's synthesis (run r38).
-- Extracted, r38 misses setup by 214.9 ps at SS (r34: 221.5 ps) and hold by 9.1, 9.6 and 19.0 ps at SS, TT and FF
-  (r34: 7.8, 16.0 and 24.7 ps). Its detailed route left 2,150 violations (r34: 1,666). Port skew is within its limit at every corner (36.8 ps at SS against 47.2 ps), and clock-pin slew at TT reads 214.7 ps (r34: 191.2 ps).
-- Only sign-off's slack, clocks, electrical, equivalence, structure, placement and gate-level bench checks ran on
-  r38. Size, routing, DRC, LVS and IR drop stand at their r34 and r37 figures in `signoff/pending` and were not run
-  on r38.
+  edited netlist equal to the current RTL's synthesis.
+- The top's sign-off run reads SIGNOFF OPEN (20 checks pass; size, routing, IR drop, DRC, LVS, slack, clocks and
+  electrical open). Setup misses by 230.0 ps at SS and hold by 3.5, 9.2 and 16.9 ps at SS, TT and FF. The detailed
+  route left 46 violations, LVS finds 8 shorts and DRC 3 markers. Clock-pin slew reaches 232.5 ps at TT.
 - Revision `b0`, the write-priority ECO, is not built yet.
 
 See the table and `signoff/pending`.
@@ -49,26 +41,25 @@ See the table and `signoff/pending`.
 | Coverage, lines and branches | 90% | 99.5% and 99.5% | r37 |
 | Mutants, bank level | 26 of 30, 14 of 20 | passes (bank sign-off run) | r34 |
 | Mutants, top level | 26 of 30, 14 of 20 | 26 of 30, control 20 of 20 (the four survivors in the bank's forwarding, free queue and read queue paths, design review S8) | r37 |
-| Cells, all levels | about 112,000 | 130,726 at synthesis of the current RTL (16,416 a bank, run r34; 65,062 top, run r37), `QUEUE_DEPTH` 4; the top's layout is r34's netlist of 63,035 cells with 156 ECO cells | r37, r38 |
-| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +17.6 ps, hold +4.4 ps, 24 min at `-j 4` | r39 |
+| Cells, all levels | about 112,000 | 130,726 at synthesis of the current RTL (16,416 a bank, run r34; 65,062 top, run r37), `QUEUE_DEPTH` 4; the top's layout is r34's netlist of 63,035 cells with 186 ECO cells | r37, r40 |
+| Bank sign-off run (`signoff run signoff/bm_bank.toml`) | SIGNOFF PASS | SIGNOFF PASS, setup +17.6 ps, hold +4.4 ps, 15 min at `-j 8` | r40 |
 | Bank utilization at floorplan | 52% | 52.5% | r12 |
 | Top placed setup slack at SS | about -47 ps or better | -43.7 ps (TNS -458.5 ps), the layout's placement | r34 |
 | Top clock tree | 0 or better | setup -68.1 ps, hold +6.5 ps at SS and +4.4 ps at FF after 5,773 hold buffers, the layout's tree | r34 |
-| Top global route (no repair) | no overflow | no overflow after the ECO; setup -91.5 ps, hold -8.9 ps at SS and -13.0 ps at FF, 551 slew and capacitance misses | r38 |
-| Top detailed route | no violation | 2,150 violations after four passes (51,071, 18,875, 19,343, 2,150), 1 h 01 min at fourteen threads, peak 31.0 GB, no routed ECO (open) | r38 |
-| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -214.9 ps at SS (TNS -148.5 ns), hold -9.1 ps at SS and -19.0 ps at FF (TNS -2.0 ns at SS) (open) | r38 |
-| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -214.9 ps at SS (TNS -153.3 ns), hold -18.0 ps at SS and -26.9 ps at FF (TNS -4.6 ns at FF), every driver with a load annotated | r38 |
-| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r38 |
-| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items (on r37; not run on r38) | r37 |
+| Top global route (no repair) | no overflow | no overflow after the ECO; setup -70.4 ps, hold -1.9 ps at SS and -11.9 ps at FF, 561 slew and capacitance misses | r40 |
+| Top detailed route | no violation | 46 violations after six passes (38,603, 16,582, 16,743, 1,311, 278, 46), 1 h 50 min at fourteen threads, peak 30.3 GB, no routed ECO (open) | r40 |
+| Top setup and hold on the extracted route (final stage, through the bank's views) | 0 or better | setup -230.0 ps at SS (TNS -161.5 ns), hold -3.5 ps at SS and -16.9 ps at FF (open) | r40 |
+| Flat timing, both levels (`scripts/flat_timing.tcl`) | 0 or better | FAIL: setup -230.0 ps at SS (TNS -166.5 ns), hold -16.9 ps at SS and -23.0 ps at FF (TNS -4.2 ns at FF) | r40 |
+| Top utilization, SLVT share, aspect, channels (`scripts/physical_targets.tcl`) | SLVT at most 25%, 1.6:1, channels at most 12 um | PASS: 60.8% of the core, SLVT 1.5%, aspect 1.61, channels 9.97 um | r40 |
+| Top clock-domain crossings (sign-off's crossings check) | every crossing listed and of its scheme's structure | PASS, 11 of 11 items | r40 |
 | Scan enable in the shift mode | timed at 10 ns and met | bank: met (sign-off run, r34); top: shift setup +510.7 ps at SS, +756.1 ps on scan_en's paths; shift hold misses on the same paths as the functional mode (sign-off run) | r37 |
-| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 1,635 s of Icarus | r38 |
-| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | on r38, checks slack, clocks, electrical, equiv, structure, placement and gatesim only: equiv, structure, placement and gatesim pass; slack (setup -214.9 ps, hold -9.1, -9.6 and -19.0 ps at SS, TT and FF, `scan_out[18]` 0.4 ps over its output budget), electrical (1,121 slew pins at SS) and clocks (clock-pin slew 214.7 ps at TT; port skew passes, 36.8 ps at SS) open; the whole run on r37 gave SIGNOFF OPEN with 21 checks passing | r38, r37 |
+| Top scan chains (flush of the final netlist) | every chain | PASS, 21 chains, 33,692 flops, 2,029 s of Icarus | r40 |
+| Top sign-off run (`signoff run signoff/burin_bm.toml`) | SIGNOFF PASS | SIGNOFF OPEN, 20 passed; open: size, routing (46 markers), IR drop (2.68%), DRC (3 markers), LVS (8 shorts), slack (setup -230.0 ps, hold -3.5, -9.2 and -16.9 ps at SS, TT and FF; every output within its budget), clocks (clock-pin slew 232.5 ps at TT; port skew passes), electrical (1,160 slew pins at SS); 2 h 15 min at `-j 8` | r40 |
 | Revision b0 (write-priority ECO on the a0 database) | SIGNOFF PASS at every level, as a0 | not built yet | none |
 
 Each run is recorded in `runs/` (`runs/index.rst` has the table of runs). Probe scripts and patches kept there run
 at the commit that their run record names, outside the build and CI. `make final-burin_bm` still takes the top from
-synthesis with the current flow, as in run r37, but its layout is not the hand-off; the stage scripts that r38 runs
-after its ECO are those of commit 338250d.
+synthesis with the current flow, as in run r37, but its layout is not the hand-off.
 
 ## Layout of the repository
 
@@ -102,8 +93,8 @@ and a bank moved 8 um east. `make own-checks-negative` runs all five. The open p
 files ("FAIL parasitics at SS: 0 drivers unannotated, 4 partially annotated"). The two scan cases were seen to fail as planted on run r08's bank netlist ("1 of 4
 chains" and "3586 flops, the netlist has 3587"), and the bank-moved case on run r27's top ("channel between u_bank2
 and u_bank3 is 17.97 um"). The uncertainty case failed on r27 too, at -928.2 ps of setup against -356.2 ps without
-it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r38 the
-physical targets passed at the top and flat timing failed (see the table); the scan flush of the top's final netlist passed (21 chains, 33,692 flops, 1,635 s of Icarus). On run r12's bank the scan flush found four chains of 896 and 897
+it, but since r27 already misses setup, that shows only that the figure follows the planted fault. On run r40 the
+physical targets passed at the top and flat timing failed (see the table); the scan flush of the top's final netlist passed (21 chains, 33,692 flops). On run r12's bank the scan flush found four chains of 896 and 897
 flops (26 s) and the physical targets passed (utilization 61.5%, at the floorplan 52.5%, SLVT 1.6%). The SDC limits
 no clock slew, so no clock-slew script is needed.
 
@@ -125,7 +116,7 @@ OpenROAD, KLayout, and the ASAP7 kit and platform of OpenROAD-flow-scripts at `$
 | `make stitch-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the later stages of one level (`bm_bank` or `burin_bm`); `route` can first make slew, clock-leaf and hold repairs on the global routes, which the top leaves off (`flow/burin_bm.grt.cfg.tcl`); `final` runs the ECO on the routed database (two rounds on the bank; the top skips it, see `flow/burin_bm.eco.cfg.tcl` and run r30) and gives `final.odb`, `final.gds`, `final.v` and SPEF |
 | `make eco-burin_bm` | the top's hand-off layout: rebuilds run r34's clocked top at commit fc7e54d in `build/eco_base` with that commit's own make (unpacked again only when `ECO_BASE_COMMIT` names another commit, so a stopped build resumes), or takes `ECO_BASE=FILE`, makes the `FREE_COUNT` ECO on it (`eco/free_count.tcl`) and runs the flow's global route, detailed route and final stages on the result into `build/burin_bm_eco` |
 | `make views-bm_bank` | the routed bank's LEF and Liberty for the top, one corner a session |
-| `make signoff` | rebuilds the bank to GDS and its views and runs `signoff run` on it, synthesizes the top and builds its layout by `make eco-burin_bm` and runs `signoff run` on it, then the project's own checks; a level whose build fails gets no sign-off run, the other steps still run, and the target fails if any step failed (hours, outside CI: from an empty build folder the bank and the ECO base's tree took about 4 h 20 min side by side, run r39, and the bank's sign-off run 24 min at `-j 4`; the ECO's detailed route took 1 h 01 min at fourteen threads in run r38) |
+| `make signoff` | rebuilds the bank to GDS and its views and runs `signoff run` on it beside the top's build, synthesizes the top and builds its layout by `make eco-burin_bm`, then runs `signoff run` on it beside the project's own checks, each into a log in `build/signoff/logs`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the target fails if any step failed (hours, outside CI: in run r40, with the bank and the ECO base kept, about 5 h 30 min from the ECO stage; from an empty build folder the bank and the ECO base's tree took about 4 h 20 min more, run r39) |
 | `make check-floorplan` | holds the placed bank to the floorplan and scan targets |
 | `make own-checks`, `make own-checks-negative` | the project's own checks on the final databases, and each on its planted bad input |
 | `make xcheck` | the four-state reset check in Icarus; `make xcheck-negative` shows it failing on a copy with one reset removed |
